@@ -1,0 +1,294 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``tile_prescheduler``, fully enough to
+verify the block from. The function behind it is in :doc:`plan`.
+
+Every port is sampled or driven on the rising edge of its clock. Every output is driven straight
+from a flop, except ``ahb_hrdata``, which is selected by the registered address phase.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 850 MHz
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 500 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - west
+     - core reset, active low, synchronous
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     - west
+     - fabric reset (HRESETn), active low, synchronous
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - west
+     - scan chain outputs; 0 in the RTL
+   * - ``rename_valid``
+     - in
+     - 2
+     - core
+     - west
+     - lane k holds a micro-op
+   * - ``rename_uop``
+     - in
+     - 256
+     - core
+     - west
+     - lane k in bits 128k+127:128k
+   * - ``rename_ready``
+     - out
+     - 1
+     - core
+     - west
+     - a beat with any valid lane is accepted in a cycle with ``rename_ready`` high
+   * - ``load_valid``
+     - in
+     - 1
+     - core
+     - east
+     - load data present
+   * - ``load_tag``
+     - in
+     - 5
+     - core
+     - east
+     - tag of the FILL that the data belongs to
+   * - ``load_data``
+     - in
+     - 128
+     - core
+     - east
+     - one tile row
+   * - ``load_ready``
+     - out
+     - 1
+     - core
+     - east
+     - high whenever the core is out of reset
+   * - ``load_release_valid``
+     - out
+     - 1
+     - core
+     - east
+     - one-cycle pulse: the tag's landing entry has been written to its row and may be reused
+   * - ``load_release_tag``
+     - out
+     - 5
+     - core
+     - east
+     - the released tag; holds its last value while ``load_release_valid`` is low
+   * - ``engine_valid``
+     - out
+     - 2
+     - core
+     - east
+     - lane k carries a MOPA this cycle
+   * - ``engine_uop``
+     - out
+     - 256
+     - core
+     - east
+     - the MOPA of lane k in bits 128k+127:128k; holds its last value while the lane is idle
+   * - ``engine_operand``
+     - out
+     - 256
+     - core
+     - east
+     - the source row of lane k's MOPA, read at its Start; holds its last value while idle
+   * - ``pass_in_data``
+     - in
+     - 512
+     - core
+     - south
+     - return bus data
+   * - ``pass_in_control``
+     - in
+     - 32
+     - core
+     - south
+     - return bus control
+   * - ``pass_out_data``
+     - out
+     - 512
+     - core
+     - north
+     - ``pass_in_data`` of two cycles before
+   * - ``pass_out_control``
+     - out
+     - 32
+     - core
+     - north
+     - ``pass_in_control`` of two cycles before
+   * - ``ahb_hsel`` ... ``ahb_hwdata``, ``ahb_hready``
+     - in
+     -
+     - fabric
+     - west
+     - AHB-Lite slave inputs: ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - fabric
+     - west
+     - always 1 (no wait states), always 0 (OKAY), read data in the data phase
+   * - ``ahb_irq``
+     - out
+     - 1
+     - fabric
+     - west
+     - level interrupt, ``STATUS`` sticky bits and ``CONTROL`` enables
+
+The engine port has no ready: the engine takes every beat. Each lane carries at most one MOPA per
+cycle, and a lane's beats leave in Start order.
+
+Rename link
+-----------
+
+A beat is a transfer on the cycle's rising edge with ``rename_ready`` high and at least one bit of
+``rename_valid`` high. Either lane may be valid alone. Rename may change or drop a beat that was
+not accepted. ``rename_ready`` is low while the core is in reset, until the first configuration
+snapshot has been applied, while a new snapshot is pending, in hold cycles, and when fewer than
+two window entries or no payload pair are free (see :doc:`plan`, intake credits).
+
+Load return
+-----------
+
+A landing is a cycle with ``load_valid`` and ``load_ready`` high. Data may land before its FILL
+reaches intake. For a FILL whose slot issues in cycle ``c``, the data must land in cycle ``c - 2`` or
+earlier, or the slot holds (a late fill). The tag is released by a pulse in cycle ``c + 1``.
+
+The load unit must keep to two rules. A tag is not reused for a new load until its release has
+been seen. A core reset cancels every outstanding tile load in the load unit, including one that is
+being presented, so that no return from before the reset lands after it.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses, read and written with 32-bit transfers (``hsize``
+is not decoded). Writes to read-only fields and to unmapped addresses are ignored; reads of
+unmapped addresses and reserved bits return 0. ``haddr[31:8]`` is not decoded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D495131
+     - block identifier
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] interrupt enable for ``LATE``; [1] interrupt enable for ``DUPLICATE``
+   * - 0x08
+     - ``LATENCY``
+     - RW
+     - 0x20181008
+     - latency of class k in bits 8k+7:8k, in core cycles (reset 8, 16, 24, 32)
+   * - 0x0C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``CURRENT`` (RO): the core holds the value of ``LATENCY``; [1] ``LATE`` (W1C): a late
+       fill happened; [2] ``DUPLICATE`` (W1C): a landing was dropped on a full entry or a FILL
+       arrived with a tag still in flight
+   * - 0x10
+     - ``LATE_COUNT``
+     - RO
+     - 0
+     - [15:0] late fills since core reset, as last reported by the core
+   * - 0x14
+     - ``DUPLICATE_COUNT``
+     - RO
+     - 0
+     - [15:0] duplicate events since core reset, as last reported by the core
+   * - 0x18
+     - ``DEPTH``
+     - RO
+     - ``CALENDAR_DEPTH``
+     - [7:0] calendar depth
+
+``LATE`` and ``DUPLICATE`` are set when a status report from the core carries a count that differs
+from the previous report and is not zero. A core reset therefore sets neither. ``ahb_irq`` is
+``(STATUS[1] & CONTROL[0]) | (STATUS[2] & CONTROL[1])``, from a flop.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two picks of one cycle on one tile bank, or two FILLs
+     - lane 0 books first; lane 1 takes its next free slot
+   * - two MOPAs of one lane that could start in one slot
+     - the older in that lane's selection order takes the slot; the other books its next free slot
+   * - a FILL and an older MOPA on one row
+     - the FILL starts no earlier than the MOPA's finish
+   * - a MOPA and an older FILL on one row
+     - the MOPA starts no earlier than the FILL's Start + 1 and reads the FILL's data
+   * - a landing on a full entry
+     - dropped; ``DUPLICATE_COUNT`` counts it and ``STATUS.DUPLICATE`` is set
+   * - a landing for a tag in the cycle of that tag's FILL write
+     - the entry is still full in that cycle, so the landing is dropped as a duplicate
+   * - a FILL whose tag is still held by an older FILL
+     - counted as a duplicate; the data of both FILLs is undefined
+   * - an AHB write to ``LATENCY`` while the core takes a snapshot
+     - the snapshot holds the old or the new value, and a later snapshot the new one; the core
+       applies a value only with the block empty, so the order is free and the result the same
+   * - AHB write then read of one register in consecutive transfers
+     - the read returns the written value
+   * - W1C of a ``STATUS`` bit in the cycle a report sets it
+     - the bit stays set
+   * - an AHB transfer in the first fabric cycle after ``fabric_rst_n`` is released
+     - taken normally
+   * - a rename beat in the first cycle with ``rename_ready`` high after a core reset
+     - accepted and booked normally
+   * - a landing in the first cycle with ``load_ready`` high after a core reset
+     - accepted normally

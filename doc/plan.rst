@@ -1,0 +1,295 @@
+Tile issue prescheduler
+=======================
+
+The tile issue prescheduler sits between rename and the matrix engine of one core. It takes
+decoded outer-product micro-ops, two per cycle, books each one into a calendar of future issue
+slots, and at each slot reads the operand tile row and sends it to the engine together with the
+micro-op. The calendar follows the time-triggered dispatch rule of "Deterministic Superscalar AI
+Hardware Accelerator for Dependable Embedded Real-Time Systems", Section 6.2.2 (Rule 1 and
+Rule 2), so that one micro-op stream always gives the same calendar, whatever the load data and
+the engine do.
+
+The block is one flat level, ``tile_prescheduler``, on ASAP7 at 850 MHz (1176 ps) at the SS
+corner. Ports and registers are specified in :doc:`interface`; this page gives the function,
+the pipeline, clocking and reset, and the floorplan.
+
+Micro-ops
+---------
+
+Each micro-op is 128 bits. Lane 0 of a rename beat is older than lane 1, and a beat is older
+than every later beat. This order is the program order that the rules below refer to.
+
+.. list-table:: Micro-op fields
+   :header-rows: 1
+
+   * - bits
+     - MOPA (outer-product accumulate)
+     - FILL (tile-row load announcement)
+   * - 0
+     - kind, 0
+     - kind, 1
+   * - 10:1
+     - source tile row: bank in 10:9, row index in 8:1
+     - destination tile row, same layout
+   * - 12:11
+     - accumulator bank
+     - latency class
+   * - 14:13
+     - duration minus one (d = 1 to 4)
+     - ignored
+   * - 19:15
+     - engine fields
+     - load tag
+   * - 127:20
+     - engine fields
+     - ignored
+
+The engine fields are opaque to the block. A MOPA leaves on the engine port with all 128 bits
+as they arrived. A FILL never reaches the engine port.
+
+Schedule time
+-------------
+
+Schedule time is a count of core cycles that advances by one in every cycle in which the
+calendar issues a slot (a *run* cycle), and stops in a *hold* cycle (see late fills below).
+Intake times, predicted landings, Start, Finish and the horizon are all in schedule time. The
+whole scheduling pipeline (intake, window, selection and booking) advances only in run cycles,
+so a hold shifts every later event by the length of the hold and changes nothing else. In the
+RTL the count is 16 bits wide and compares are made modulo 2\ :sup:`16`; no quantity that is
+compared ever spans more than 2\ :sup:`15` cycles.
+
+The constants are the calendar depth ``D`` (parameter ``CALENDAR_DEPTH``, 48 to 96) and the
+booking lead ``LEAD`` = 2. A booking made at schedule time ``t`` can use the slots ``t + 2`` to
+``t + D - 1``; the last of these is the horizon.
+
+Dispatch rule
+-------------
+
+Each micro-op ``i`` has a start bound ``B(i)``, the latest of the finishes of its producer and
+its predecessors. It is booked at the earliest slot ``s >= max(B(i), t + LEAD)``, with
+``s <= t + D - 1``, at which its resources are free, where ``t`` is the schedule time of the
+booking. Its finish is then ``Finish(i) = s + d`` for a MOPA and ``s + 1`` for a FILL.
+
+.. list-table:: Producers, predecessors and resources
+   :header-rows: 1
+
+   * - micro-op
+     - producer
+     - predecessors
+     - resources at Start
+   * - MOPA
+     - the youngest older FILL of its source row, while that FILL's slot has not yet issued
+     - the youngest older MOPA on the same accumulator bank
+     - the lane entry of its own intake lane; the port of its tile bank (a read)
+   * - FILL
+     - the predicted landing, ``P = intake time + LATENCY[class]``
+     - every older micro-op that names the same tile row
+     - the slot's single write entry; the port of its tile bank (a write)
+
+Intake time is the schedule time of the cycle in which the beat was accepted on the rename link.
+The producer's finish for a FILL is ``P`` itself. A MOPA also marks its accumulator bank busy for
+``d`` slots from Start; the predecessor chain already keeps these ranges apart, so the busy
+marks are a record that an assertion checks, and no booking reads them.
+
+Each tile bank is a pair of single-port macros, so its port does one read or one write per slot.
+Each slot therefore holds at most one MOPA per lane, at most one FILL, and at most one access per
+tile bank. Because a FILL starts after the finish of every older micro-op of its row, it never
+overwrites a row that an older MOPA has still to read, and because a MOPA starts after its
+producer's finish, it always reads the data of the youngest older FILL of its row. A MOPA that
+reads a row which no FILL has written since power-up gets undefined data. Core reset does not
+clear the tile register file.
+
+Pipeline
+--------
+
+Cycle numbers below count run cycles from the cycle ``a`` in which a beat is accepted.
+
+.. list-table:: Scheduling pipeline
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - a
+     - rename link
+     - beat accepted; its intake time is the schedule time of this cycle
+   * - a + 1
+     - intake
+     - beat in the intake flops; payload pair written; fields decoded; predicted landing formed;
+       calendar searched for booked readers of each FILL's row
+   * - a + 2
+     - window write
+     - producer and predecessors found; each micro-op written to a window entry at the end of
+       the cycle
+   * - a + 3 or later
+     - selection
+     - each lane picks its oldest eligible entry
+   * - selection + 1
+     - booking
+     - the picks are booked, lane 0 first; booked entries leave the window at the end of the
+       cycle
+   * - Start
+     - slot issue
+     - the slot's entries drive the tile banks and the payload queue
+   * - Start + 5
+     - engine port
+     - the MOPA and its operand row leave on the engine port of its lane
+
+Dependencies and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the window-write cycle each micro-op finds the older micro-ops that it depends on. Those that
+are still in the window (including any that are being booked in that same cycle, and lane 0 of
+the same beat for lane 1) become *waits* of the new entry. Those already booked give their
+finishes, which go into the entry's bound at once: the arrival predictor holds the state and
+finish of every FILL from window write until its slot issues, a table of four holds the youngest
+MOPA on each accumulator bank, and for a FILL the booked MOPAs that read its row are found by a
+search of the calendar. A FILL's bound also includes its predicted landing.
+
+When an entry is booked, its finish is broadcast in the next cycle. Every entry that waits on it
+drops that wait and takes the finish into its bound. An entry is *eligible* in a selection cycle
+when it is valid, is not being booked, has no wait left once that cycle's broadcast is applied,
+and its bound (with the broadcast applied) is no later than the horizon of the booking cycle that
+would follow, ``t + 1 + D - 1``. A successor can therefore be selected in the cycle right after
+its last producer or predecessor is booked, so one accumulator chain books once every two cycles
+and four chains sustain two micro-ops per cycle.
+
+Each lane selects the oldest eligible entry of its own lane. Because a dependent is never
+eligible in the cycle in which its producer or predecessor is selected, the two picks of one
+cycle never depend on each other and never share an accumulator bank.
+
+Booking
+~~~~~~~
+
+Lane 0's pick books first, against the calendar as the previous cycle left it. Lane 1's pick
+books against the same calendar plus lane 0's booking. The only conflicts between the two lie at
+one slot: the same tile bank, or two FILLs (one write entry). Lane 1 therefore finds its first
+and second free slot in parallel with lane 0 and chooses by one compare.
+
+A pick that finds no free slot up to the horizon is not booked. It stays in the window and can be
+selected again from the cycle after its booking attempt.
+
+The calendar is a circular buffer of ``D`` rows. The issue row counts modulo ``D``, and a booking
+row is the issue row plus the slot offset, with one conditional subtract. Each row holds two lane
+entries (valid, source row, payload address, duration), one write entry (valid, tag, destination
+row), four bank-busy bits and four accumulator-busy bits.
+
+Slot issue and late fills
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``s`` issues in the first cycle ``c`` after slot ``s - 1`` issued in which, if the slot holds
+a FILL of tag ``g``, the data of tag ``g`` was accepted on the load-return port in cycle
+``c - 2`` or earlier. Each cycle in which the slot cannot issue is a hold cycle. The FILL is then
+a late fill: rename_ready is low, schedule time and the whole scheduling pipeline stand still,
+the engine port is idle, the late-fill counter counts the FILL once, and its sticky status bit
+is set. Operands already in flight leave the engine port normally, and load data is still
+accepted. The calendar after a hold is the calendar before it, shifted by the length of the hold.
+
+At issue, a FILL reads the landing entry of its tag, writes it to its tile row and empties the
+entry. The tag is released on ``load_release_valid`` and ``load_release_tag`` in the next cycle.
+A MOPA reads its source row and its payload; both leave on the engine port five cycles after
+issue, which meets the specification's bound of six cycles with one cycle to spare. No path after
+issue waits for anything.
+
+.. list-table:: Issue pipeline of a slot that issues in cycle c
+   :header-rows: 1
+
+   * - cycle
+     - registers that hold the slot's work
+   * - c
+     - issue register (loaded with the slot in cycle c - 1)
+   * - c + 1
+     - macro address, enable and write-data flops
+   * - c + 2
+     - macro outputs (tile bank and payload)
+   * - c + 3
+     - bank output flops
+   * - c + 4
+     - crossbar flops
+   * - c + 5
+     - engine port output flops
+
+Landing buffer
+~~~~~~~~~~~~~~
+
+The landing buffer holds one 128-bit entry per tag. Load data is written to its tag's entry when
+it arrives, whether or not the FILL has reached intake. A landing on a full entry is dropped, and
+the duplicate counter and sticky bit record it. The load unit must not reuse a tag before the
+block releases it, and ``load_ready`` is low only while the core is in reset.
+
+Intake credits
+~~~~~~~~~~~~~~
+
+A beat takes one payload pair, whatever its lanes hold, and one window entry for each valid lane.
+Both are counted as taken from the cycle after the beat is accepted. A window entry is counted free
+again from the cycle after its booking. A payload pair is counted free again from the second run
+cycle after the last of its MOPAs issues, or from the cycle after the window write if the beat
+holds no MOPA; the extra cycle keeps the payload write of a new beat off the read of the last one.
+
+``rename_ready`` is a flop. In cycle ``c`` it is loaded with the conditions below, which then hold
+``rename_ready`` in cycle ``c + 1``: the core is out of reset, the configuration is applied with no
+snapshot pending, cycle ``c + 1`` is not a hold cycle, and the free counts of cycle ``c``, less
+what the beat accepted in cycle ``c`` takes, leave at least two window entries and at least one
+payload pair. A booking or a release in cycle ``c`` therefore first counts for ``rename_ready`` in
+cycle ``c + 2``.
+
+Configuration
+~~~~~~~~~~~~~
+
+The latency classes live in the fabric domain's ``LATENCY`` register. The core takes a full
+snapshot of it through a four-phase handshake of two-flop synchronizers, again and again. When a
+snapshot differs from the applied configuration, the snapshot is pending: rename_ready falls, the
+intake stages, the window and the calendar drain, and the snapshot is applied in the first cycle
+in which they are all empty. rename_ready then rises again. One stream thus never sees two
+latency settings between two empty points, and a write while the block is idle takes effect
+before the next beat is accepted.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (850 MHz) clocks everything except the AHB-Lite slave and its registers, which run on
+``fabric_clk`` (500 MHz). The two clocks are asynchronous. Only the configuration and status
+crossings pass data between them, each as a four-phase request and acknowledge handshake whose
+data is held stable while the acknowledge is high.
+
+Both resets are synchronous to their own clocks, active low, and are asserted and released on an
+edge of that clock while the clock runs. There is no asynchronous reset, so every flop can be a
+scan flop.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``core_rst_n``
+     - Passes through a two-flop reset pipeline. Clears the intake stages, window, predictor,
+       calendar, landing buffer, issue pipeline valid bits, counters and the applied
+       configuration. The tile register file and payload macros keep their contents.
+       ``rename_ready``, ``load_ready`` and ``engine_valid`` are low from the first edge at which
+       the reset is sampled. ``load_ready`` rises in the second cycle after the reset pipeline
+       releases. ``rename_ready`` rises once the first snapshot of the configuration has been
+       applied. Every outstanding tile load is cancelled by the same reset in the load unit, so
+       no return from before the reset is presented afterwards. The pass-through keeps running.
+   * - ``fabric_rst_n``
+     - Resets the AHB-Lite slave and its registers directly, with no synchronizer, so an address
+       phase in the first cycle after release is taken normally. The core keeps running with its
+       applied configuration. Its next snapshot then shows the register defaults, which it takes
+       as a change (drain, then apply) if they differ.
+
+Pass-through
+~~~~~~~~~~~~
+
+The L2-to-vector return bus (512 data bits and 32 control bits) enters on the south edge and
+leaves on the north edge through two flop stages, so every bit arrives exactly two core cycles
+later. The block gives no meaning to any bit, so all 544 flops of both stages load in every cycle.
+The stages have no reset and keep running while the core is in reset.
+
+Test
+~~~~
+
+Mode ``shift`` shifts 16 scan chains at 100 MHz on both clock ports. Each chain lies within one
+clock domain, so no lockup latches are needed. ``scan_en`` selects shift and opens every clock
+gate through its test pin. The scan ports stand in the RTL (outputs tied low) and are connected
+when the chains are stitched after the first global placement. Clock gates are instances of the
+``clock_gate`` wrapper at every register group with an enable; synchronizers are instances of
+``bit_synchronizer``; memories sit behind ``sram_256x64`` and ``sram_64x64_2clk``.

@@ -1,0 +1,64 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``tile_prescheduler_tb``, against the
+reference model in ``model/``. The model is cycle-accurate for everything that the ports show: it
+takes a micro-op stream with the cycles at which rename offers each beat, the load landings and
+the latency registers, and gives the cycle in which each beat is accepted, each MOPA's issue cycle
+and engine beat, and each tag release. The bench reads the model's cases from ``tests/cases/``
+and compares every port event with them, cycle for cycle.
+
+Case files
+----------
+
+``model/cases.py`` writes every case file; the files are committed with it. A file holds one or
+more segments. Each segment starts from an empty, configured block and counts its cycles from its
+own cycle 0, which is the first core cycle in which the bench may offer a beat.
+
+.. list-table:: Records, one per line; cycles in decimal, wide values in hexadecimal
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``segment NAME LATENCY START``
+     - a new segment; ``LATENCY`` is the value of the ``LATENCY`` register (8 hex digits).
+       ``START`` is ``idle`` (the previous segment's expected events have all been seen) or
+       ``overlap`` (the previous segment's beats have all been accepted, and the ``LATENCY`` write
+       is made while its micro-ops are still in flight)
+   * - ``beat CYCLE MASK UOP0 UOP1``
+     - a beat offered from cycle ``CYCLE``, or from the cycle after the previous beat was
+       accepted if that is later, and held until accepted; ``MASK`` is ``rename_valid``;
+       ``UOP0`` and ``UOP1`` are 32 hex digits each
+   * - ``land CYCLE TAG DATA``
+     - ``load_valid`` high in cycle ``CYCLE`` with this tag and 32 hex digits of data
+   * - ``window FROM TO``
+     - steady-state window of the sustained workload, cycles ``FROM`` to ``TO - 1``
+   * - ``accept INDEX CYCLE``
+     - beat ``INDEX`` (from 0 in the segment) is accepted in cycle ``CYCLE``
+   * - ``engine CYCLE LANE ISSUE UOP OPERAND``
+     - an engine beat on ``LANE`` in ``CYCLE`` of the MOPA whose slot issued in ``ISSUE``;
+       ``OPERAND`` is 32 hex digits, or ``x`` where the row was never written
+   * - ``release CYCLE TAG``
+     - a ``load_release_valid`` pulse with this tag
+   * - ``core_reset CYCLE LENGTH``
+     - the bench drives ``core_rst_n`` low from cycle ``CYCLE`` for ``LENGTH`` cycles; the model
+       lists no event of the segment from ``CYCLE`` on, and the bench checks that none appears
+   * - ``fabric_reset CYCLE LENGTH``
+     - the bench drives ``fabric_rst_n`` low for ``LENGTH`` fabric cycles from the first fabric edge
+       at or after core cycle ``CYCLE``; the core's events are unchanged
+   * - ``end``
+     - end of the segment
+
+A segment is complete when every ``accept``, ``engine`` and ``release`` event has been seen at its
+cycle and no other engine beat or release has appeared. For a segment that starts ``idle`` the
+bench waits ten quiet cycles after the previous one, checks that ``STATUS.CURRENT`` is set, writes
+``LATENCY`` if it differs and polls ``STATUS.CURRENT`` again, and waits for ``rename_ready``. Its
+cycle 0 is the next cycle.
+
+Figures
+-------
+
+``FIGURE operand_latency_max`` is the largest engine-beat cycle minus issue cycle over every MOPA
+of every run; the bench fails any MOPA above 6. ``FIGURE slotted_per_cycle`` is the number of
+micro-ops that leave the calendar (engine beats plus tag releases) in the workload's window,
+divided by the window's length.
