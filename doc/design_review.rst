@@ -1,0 +1,145 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements
+and the plan, and a second set of cases was later found by reading the plan against the
+requirements. Each row gives the failing case, its severity, the fix that the specification
+(:doc:`plan`, :doc:`interface`) carries, and the testbench run or layout run that covers it.
+Bench runs are named by their plusargs (see :doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - MOPA M1 on a busy accumulator bank reads row R at slot 18, a younger MOPA M2 reads R at
+       slot 9, and a FILL of R that waited only for M2 writes R at slot 11, so M1 reads new data.
+     - high
+     - A FILL waits until every older micro-op naming its row is booked and starts at or after
+       the latest of their finishes.
+     - ``+test=directed`` (this stream), ``+test=random_1`` and ``+test=random_2`` (row reuse),
+       each against the model
+   * - DR-2
+     - Landing entries fill with data booked late by a pessimistic class; an earlier FILL's data
+       meets a closed ``load_ready`` and the pointer holds for ever. Data arriving before its
+       FILL was dropped and the FILL hung.
+     - high
+     - One landing entry per tag, written on arrival whether or not the FILL has reached intake;
+       ``load_ready`` is low only in reset; a landing on a full entry is dropped and counted.
+     - ``+test=directed`` (pessimistic class; data ahead of its FILL while rename is stalled)
+   * - DR-3
+     - A pass-through gated by ``pass_in_control[0]`` stalls or repeats beats, and a core reset
+       drops beats on a bus that cannot refuse them.
+     - high
+     - No reset in the pass-through; every bit of both stages loads in every cycle (see case 6
+       of the second review).
+     - pass-through check in every run, every cycle, also during a core reset
+   * - DR-4
+     - Calendar rows indexed by low time bits exist only at depth 64.
+     - medium
+     - The issue row counts modulo ``CALENDAR_DEPTH``; a booking row is the issue row plus the
+       offset with one conditional subtract.
+     - bench runs at depths 48, 64 and 96 (``make bench-depths``, outside sign-off)
+   * - DR-5
+     - One beat carries FILLs of banks 0 and 2 with the same predicted landing; lane 1 sees no
+       shared bank and books the same slot, whose single write entry then holds two FILLs.
+     - high
+     - The lane-1 clash covers the same bank or two FILLs at one slot.
+     - ``+test=directed``; the calendar's assertion of at most one FILL a slot
+   * - DR-6
+     - A late fill holds the pointer while the time base runs on, so the horizon maps onto rows
+       that still hold unissued bookings.
+     - high
+     - Schedule time stops with the pointer, and every time in the scheduler counts in schedule
+       time.
+     - ``+test=late_fill``: after each hold the engine beats equal the model's, shifted by the hold
+   * - DR-7
+     - With a reset synchronizer on ``fabric_rst_n``, an AHB write in the first cycle after
+       release is lost.
+     - high
+     - Resets are synchronous to their clocks and the AHB slave leaves reset in the first cycle.
+     - ``+test=fabric_reset`` (AHB write and read in the first fabric cycle), ``+test=core_reset``
+       (a rename beat and a landing in the first cycle they are accepted)
+   * - DR-8
+     - A latency write during a core reset blocks the bus; after a core reset the core runs on
+       defaults while AHB reads the programmed values; a write mid-stream lands a cycle early or
+       late with the clocks' phase.
+     - high
+     - AHB writes never wait on the crossing; the core takes a full snapshot again and again and
+       applies a changed one only with the block empty, holding ``rename_ready`` low meanwhile.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=config`` (write while a segment is
+       in flight)
+   * - DR-9
+     - The booking loop at depth 96 was estimated at 1,113 ps plus derate against 1,141 ps, with
+       about 150 ps more where a new start bound enters the loop.
+     - high
+     - Start bounds reach the loop only from flops; busy bits update through D inputs.
+     - trial synthesis and placement at depths 48 and 96, loop slack in the run records
+   * - DR-10
+     - The centre band held 75 to 99% of its area in flops while the east band was 19% full.
+     - high
+     - Narrow pair channels, a wider centre that may also use the rows of the pass-through
+       channel.
+     - first placement: density by region and the congestion map in the run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The load unit cannot tell when a tag is free. It reuses a tag whose entry still waits for
+       a delayed FILL, the new data is dropped, and the FILL of the reuse hangs the pointer.
+     - high
+     - ``load_release_valid`` and ``load_release_tag`` pulse when a FILL's write empties its
+       entry, and a tag must not be reused before its release.
+     - ``+test=directed`` (reuse right after release against a delayed FILL)
+   * - 2
+     - A load outstanding across a core reset returns after it and is taken as a new FILL's data.
+     - high
+     - Interface rule: a core reset also cancels every outstanding tile load in the load unit.
+     - interface rule; ``+test=core_reset`` resets with loads outstanding and presents no old
+       return
+   * - 3
+     - After a core reset, rename traffic starts on default latencies before the snapshot lands,
+       and sustained traffic blocks a later snapshot for ever.
+     - high
+     - ``rename_ready`` stays low until the first snapshot is applied, and falls while a changed
+       snapshot is pending until the block has drained and applied it.
+     - ``+test=core_reset``, ``+test=config``
+   * - 4
+     - Booking goes on during a late-fill hold with schedule time stopped, so the calendar
+       depends on when load data arrives.
+     - high
+     - Intake, eligibility, selection and booking stand still with schedule time. Because the
+       hold is known a cycle ahead, ``rename_ready`` is already low in the first hold cycle and
+       no skid buffer is needed.
+     - ``+test=late_fill`` (a beat offered through each hold)
+   * - 5
+     - Eligibility two cycles after booking limits an accumulator chain to one booking in three
+       cycles, 1.33 micro-ops per cycle over four chains.
+     - high
+     - The booking broadcast is applied by bypass, so a successor is selected in the cycle after
+       its predecessor's booking.
+     - ``+test=workload``, MOPA-only segment at 2.0 per cycle
+   * - 6
+     - A pass-through gated by control bit 0 shows beat 2's control with beat 1's data when bit 0
+       is low.
+     - high
+     - All 544 bits of both stages load in every cycle; the block gives no bit a meaning.
+     - pass-through check in every run, with control bit 0 high and low
