@@ -89,7 +89,8 @@ booking. Its finish is then ``Finish(i) = s + d`` for a MOPA and ``s + 1`` for a
 Intake time is the schedule time of the cycle in which the beat was accepted on the rename link.
 The producer's finish for a FILL is ``P`` itself. A MOPA also marks its accumulator bank busy for
 ``d`` slots from Start; the predecessor chain already keeps these ranges apart, so the busy
-marks are a record that an assertion checks, and no booking reads them.
+marks are a record that an assertion checks, and no booking reads them. Marks that would fall
+beyond the horizon are not recorded.
 
 Each tile bank is a pair of single-port macros, so its port does one read or one write per slot.
 Each slot therefore holds at most one MOPA per lane, at most one FILL, and at most one access per
