@@ -1,0 +1,164 @@
+// AHB-Lite registers
+
+module ahb_registers #(
+  parameter int CALENDAR_DEPTH = 64
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        hsel,
+  input  logic [31:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [2:0]  hburst,
+  input  logic [3:0]  hprot,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic [31:0] latency,
+  input  logic        report_valid,
+  input  logic [63:0] report_status,
+  output logic        irq
+);
+
+  localparam logic [5:0] ID_WORD = 6'h00;
+  localparam logic [5:0] CONTROL_WORD = 6'h01;
+  localparam logic [5:0] LATENCY_WORD = 6'h02;
+  localparam logic [5:0] STATUS_WORD = 6'h03;
+  localparam logic [5:0] LATE_COUNT_WORD = 6'h04;
+  localparam logic [5:0] DUPLICATE_COUNT_WORD = 6'h05;
+  localparam logic [5:0] DEPTH_WORD = 6'h06;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4D49_5131;
+  localparam logic [31:0] LATENCY_RESET = 32'h2018_1008;
+
+  // The slave never waits and never fails.
+  assign hreadyout = 1'b1;
+  assign hresp = 1'b0;
+
+  // register the address phase
+  logic       transfer;
+  logic       data_phase_write;
+  logic [5:0] data_phase_word;
+
+  assign transfer = hsel && hready && htrans[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_phase_write <= 1'b0;
+      data_phase_word <= ID_WORD;
+    end else begin
+      data_phase_write <= transfer && hwrite;
+      if (transfer) begin
+        data_phase_word <= haddr[7:2];
+      end
+    end
+  end
+
+  // decode the write
+  logic write_control;
+  logic write_latency;
+  logic write_status;
+
+  assign write_control = data_phase_write && (data_phase_word == CONTROL_WORD);
+  assign write_latency = data_phase_write && (data_phase_word == LATENCY_WORD);
+  assign write_status = data_phase_write && (data_phase_word == STATUS_WORD);
+
+  // control and latency
+  logic [1:0] interrupt_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      interrupt_enable <= '0;
+      latency <= LATENCY_RESET;
+    end else begin
+      if (write_control) begin
+        interrupt_enable <= hwdata[1:0];
+      end
+      if (write_latency) begin
+        latency <= hwdata;
+      end
+    end
+  end
+
+  // take the status report
+  logic [15:0] report_duplicate;
+  logic [15:0] report_late;
+  logic [31:0] report_latency;
+
+  assign report_duplicate = report_status[63:48];
+  assign report_late = report_status[47:32];
+  assign report_latency = report_status[31:0];
+
+  logic        report_seen;
+  logic [15:0] late_count;
+  logic [15:0] duplicate_count;
+  logic [31:0] applied_latency;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      report_seen <= 1'b0;
+      late_count <= '0;
+      duplicate_count <= '0;
+      applied_latency <= '0;
+    end else if (report_valid) begin
+      report_seen <= 1'b1;
+      late_count <= report_late;
+      duplicate_count <= report_duplicate;
+      applied_latency <= report_latency;
+    end
+  end
+
+  // update the sticky bits
+  logic late_set;
+  logic duplicate_set;
+  logic late;
+  logic duplicate;
+  logic current;
+
+  assign late_set = report_valid && (report_late != late_count) && (report_late != '0);
+  assign duplicate_set = report_valid && (report_duplicate != duplicate_count)
+                      && (report_duplicate != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late <= 1'b0;
+      duplicate <= 1'b0;
+    end else begin
+      late <= late_set || (late && !(write_status && hwdata[1]));
+      duplicate <= duplicate_set || (duplicate && !(write_status && hwdata[2]));
+    end
+  end
+
+  assign current = report_seen && (applied_latency == latency);
+
+  // raise the interrupt
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= (late && interrupt_enable[0]) || (duplicate && interrupt_enable[1]);
+    end
+  end
+
+  // read the data phase word
+  always_comb begin
+    case (data_phase_word)
+      ID_WORD: hrdata = BLOCK_ID;
+      CONTROL_WORD: hrdata = {30'b0, interrupt_enable};
+      LATENCY_WORD: hrdata = latency;
+      STATUS_WORD: hrdata = {29'b0, duplicate, late, current};
+      LATE_COUNT_WORD: hrdata = {16'b0, late_count};
+      DUPLICATE_COUNT_WORD: hrdata = {16'b0, duplicate_count};
+      DEPTH_WORD: hrdata = {24'b0, 8'(CALENDAR_DEPTH)};
+      default: hrdata = '0;
+    endcase
+  end
+
+  // Size, burst, protection, the sequential flag and the undecoded address bits are not used.
+  logic unused_inputs;
+  assign unused_inputs = ^{hsize, hburst, hprot, htrans[0], haddr[31:8], haddr[1:0]};
+
+endmodule

@@ -1,0 +1,23 @@
+// Simulation model of ICGx1_ASAP7_75t_R
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+
+  reg enable_latch;
+
+  // open the latch while the clock is low
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
