@@ -17,20 +17,45 @@
     "rtl/arrival_predictor.sv",
     "rtl/ready_window.sv",
     "rtl/slot_calendar.sv",
+    "rtl/accumulator_table.sv",
+    "rtl/issue_control.sv",
     "rtl/tile_prescheduler.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tile_prescheduler_tb",
-    "files": ["tb/tile_prescheduler_tb.sv"],
+    "files": [
+      "tb/ahb_lite_master.sv",
+      "tb/tile_prescheduler_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -42,13 +67,30 @@
       "+test=config",
       "+test=core_reset",
       "+test=fabric_reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/prescheduler.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tile_prescheduler.func.sdc"]},
-  "goal": {"figure": "bench_slotted_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Deterministic Superscalar AI Hardware Accelerator for Dependable Embedded Real-Time Systems, Section 6.2.2"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tile_prescheduler.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slotted_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Deterministic Superscalar AI Hardware Accelerator for Dependable Embedded Real-Time Systems, Section 6.2.2"
+    ]
+  }
 }
