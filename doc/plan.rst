@@ -54,9 +54,10 @@ Schedule time is a count of core cycles that advances by one in every cycle in w
 calendar issues a slot (a *run* cycle), and stops in a *hold* cycle (see late fills below).
 Intake times, predicted landings, Start, Finish and the horizon are all in schedule time. The
 whole scheduling pipeline (intake, window, selection and booking) advances only in run cycles,
-so a hold shifts every later event by the length of the hold and changes nothing else. In the
-RTL the count is 16 bits wide and compares are made modulo 2\ :sup:`16`; no quantity that is
-compared ever spans more than 2\ :sup:`15` cycles.
+so a hold shifts every later event by the length of the hold and changes nothing else.
+The RTL keeps no absolute count. Each bound is held as an 8-bit offset from the next booking
+cycle, which counts down in run cycles and saturates at ``LEAD``, and the calendar's issue row
+counts modulo its depth.
 
 The constants are the calendar depth ``D`` (parameter ``CALENDAR_DEPTH``, 48 to 96) and the
 booking lead ``LEAD`` = 2. A booking made at schedule time ``t`` can use the slots ``t + 2`` to
