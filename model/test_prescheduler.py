@@ -83,7 +83,7 @@ class Timing(unittest.TestCase):
     def test_failed_booking_is_retried(self):
         latency = (67 << 24) | 0x181008
         beat = Beat(0, 3, (fill_bits(0x005, 0, 3), fill_bits(0x205, 1, 3)))
-        result = simulate(Segment("retry", latency, beats=[beat], landings=[(60, 0, 1), (61, 1, 2)]))
+        result = simulate(Segment("retry", latency, beats=[beat], landings=[(60, 0, 1), (61, 1, 2)]), depth=64)
         self.assertEqual(result.releases, [(68, 0), (69, 1)])
         self.assertEqual(result.uops[1].selections, [3, 5])
 
@@ -101,7 +101,7 @@ class Credits(unittest.TestCase):
         latency = (255 << 24) | 0x181008
         beats = [fill_beat(0, j, j, 3, lane=0) for j in range(32)]
         landings = [(100 + j, j, j) for j in range(32)]
-        result = simulate(Segment("window", latency, beats=beats, landings=landings))
+        result = simulate(Segment("window", latency, beats=beats, landings=landings), depth=64)
         self.assertEqual(result.accepts[:31], [(j, j) for j in range(31)])
         self.assertEqual(result.accepts[31], (31, 194))
 

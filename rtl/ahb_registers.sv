@@ -1,7 +1,7 @@
 // AHB-Lite registers
 
 module ahb_registers #(
-  parameter int CALENDAR_DEPTH = 64
+  parameter int CALENDAR_DEPTH = 48
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -1,7 +1,7 @@
 // Arrival predictor
 
 module arrival_predictor #(
-    parameter int CALENDAR_DEPTH = 64
+    parameter int CALENDAR_DEPTH = 48
 ) (
     input  logic                                   clk,
     input  logic                                   reset,

@@ -1,7 +1,7 @@
 // Issue control
 
 module issue_control #(
-    parameter int CALENDAR_DEPTH = 64
+    parameter int CALENDAR_DEPTH = 48
 ) (
     input  logic                              clk,
     input  logic                              reset,

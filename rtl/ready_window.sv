@@ -1,7 +1,7 @@
 // Ready window
 
 module ready_window #(
-    parameter int CALENDAR_DEPTH = 64
+    parameter int CALENDAR_DEPTH = 48
 ) (
     input  logic                                   clk,
     input  logic                                   reset,

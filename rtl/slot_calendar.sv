@@ -1,7 +1,7 @@
 // Slot calendar
 
 module slot_calendar #(
-    parameter int CALENDAR_DEPTH = 64
+    parameter int CALENDAR_DEPTH = 48
 ) (
     input  logic                                   clk,
     input  logic                                   reset,

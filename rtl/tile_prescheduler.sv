@@ -1,7 +1,7 @@
 // Tile issue prescheduler
 
 module tile_prescheduler #(
-    parameter int CALENDAR_DEPTH = 64
+    parameter int CALENDAR_DEPTH = 48
 ) (
     input  logic         core_clk,
     input  logic         fabric_clk,
