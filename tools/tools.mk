@@ -1,0 +1,30 @@
+# Tool command lines
+
+THREADS := 4
+
+# Synthesis
+SYNTH_VERSION = $(shell gatesyn --version 2>&1 | head -1)
+run_synthesis = gatesyn --run-record $(SYNTH_DIR)/synth_record.json tools/synth.tcl
+
+# Layout, one stage per call
+LAYOUT_VERSION = $(shell laypnr -version 2>&1 | head -1)
+run_layout = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
+
+# Word-level reference of the RTL without the scan outputs, written beside the netlist from the same sources
+run_reference = gatesyn ref --threads $(THREADS) --top $(TOP) $(if $(CALENDAR_DEPTH),-G CALENDAR_DEPTH=$(CALENDAR_DEPTH)) \
+	$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES)
+
+# Equivalence of a netlist with the reference, scan held off and the scan outputs taken off the netlist too
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs below.
+EQ_WORK = $(shell realpath -m $(FLOW_DIR)/eqcheck)
+define run_equivalence
+	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
+	cp $(FLOW_DIR)/1_synth_ref.v $(EQ_WORK)/in/ref.v
+	cp $(FLOW_DIR)/1_synth_ref.v.boxes $(EQ_WORK)/in/ref.v.boxes
+	python3 scripts/remove_ports.py $(1) $(EQ_WORK)/in/net.v --port scan_out
+	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_WORK)/in/stages
+	libs=$$(for lib in $(SYNTH_LIBS); do printf "'%s', " "$$(realpath $$lib)"; done) && \
+		sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$${libs%, }|" \
+		tools/eqcheck_job.yaml > $(EQ_WORK)/job.yaml
+	cd $(EQ_WORK) && eqcheck --config job.yaml
+endef
