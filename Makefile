@@ -37,7 +37,7 @@ export TOP RTL_FILES MACROS CALENDAR_DEPTH SDC_FUNC SDC_SHIFT SIGNOFF_DIR THREAD
 export PLATFORM_DIR SYNTH_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_DIR SYNTH_DIR
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all ci platform synth floorplan place check-layout eqcheck early clean FORCE
+.PHONY: all ci platform synth floorplan place check-layout eqcheck early picture clean FORCE
 all: place
 
 # Write the digest of the named files and words into the target, touching it only when the digest changes
@@ -114,6 +114,11 @@ ci:
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) eqcheck
+
+# Layout picture of the placed block
+picture: $(FLOW_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_FILE=$(abspath $(FLOW_DIR))/placed.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl
 
 clean:
 	rm -rf $(FLOW_DIR)
