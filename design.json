@@ -64,6 +64,8 @@
       "+test=backpressure",
       "+test=late_fill",
       "+test=directed",
+      "+test=full_window",
+      "+test=calendar_sweep",
       "+test=config",
       "+test=core_reset",
       "+test=fabric_reset"
