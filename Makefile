@@ -109,7 +109,8 @@ early: $(FLOW_DIR)/3_place.odb
 
 # Checks of every landing
 ci:
-	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench
+	python3 -m unittest discover -s model
+	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-layout
 	$(MAKE) early

@@ -295,3 +295,67 @@ gate through its test pin. The scan ports stand in the RTL (outputs tied low) an
 when the chains are stitched after the first global placement. Clock gates are instances of the
 ``clock_gate`` wrapper at every register group with an enable; synchronizers are instances of
 ``bit_synchronizer``; memories sit behind ``sram_256x64`` and ``sram_64x64_2clk``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Rename and AHB-Lite enter on the west
+edge, next to the payload queue; the scheduling logic fills the centre; the tile banks, the
+crossbar and the engine and load-return pins sit in the east band. The pass-through crosses from
+south to north in its own channel west of the centre, so its wires never compete with the
+crossbar's in the east band.
+
+.. list-table:: Sizes at ``CALENDAR_DEPTH`` = 48 (run R1-48)
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - standard cells
+     - 9,918 um2
+     - synthesized cells, each flop at the size of its scan twin
+   * - macros
+     - 6,554 um2
+     - 8 x 16.72 x 42.00 um plus 4 x 8.36 x 28.00 um
+   * - core
+     - 218.75 x 146.07 um
+     - cells, macros and about 5,000 taps over the starting utilization of 52%, at 1.5:1;
+       541 rows of 0.27 um and 4,051 sites of 0.054 um
+   * - die
+     - 223.07 x 150.39 um
+     - core plus a 2.16 um margin on each side (eight rows)
+   * - tile bank pair
+     - 40.5 um wide
+     - two macros of 16.72 um around a 7 um channel that holds their address, enable and
+       output flops; the left macro is mirrored so that both pin edges face the channel
+   * - east band
+     - 81 um
+     - two bank pairs side by side, flush with the core's east edge; banks 0 and 1 at the north
+       edge, 2 and 3 at the south, with the crossbar channel of about 62 um between the rows
+   * - payload column
+     - 8.36 um wide, 15 um from the core's west edge
+     - four macros, lane 0 to the north, mirrored so their pins face east; the 15 um leaves
+       room for the rename and AHB input flops between the pins and the macros
+   * - pass-through channel
+     - 30 um, 40 um from the core's west edge
+     - 544 pins at one M5 pitch (0.048 um) alternating between M5 and M7 take 26 um; each flop
+       stage sits in a fence at its end of the channel, filled to 50%
+
+Cells keep a 1 um halo from every macro. The pass-through fences are the only regions, and the
+scheduling logic may use the rest of the channel's rows.
+
+Pins. The west edge carries 411 pins (rename, clocks, resets, scan, AHB-Lite) and the east edge
+649 (engine lane 0, then load return, then engine lane 1, so that the load pins lie level with
+the crossbar channel), each spread evenly over the edge on M4 and M6 in turn. The pass-through
+pins stand on the south and north edges directly opposite, bit for bit.
+
+Power grid. M1 and M2 carry the rails. M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps
+(0.544 um, 10.8 um) form the lower mesh, and M8 and M9 straps (1.6 um wide, 10.8 um pitch) carry
+the block's supply pins. The via cut pitches between M6 and M7 and between M8 and M9 are set
+wider than the generator's default to keep the kit's via spacing rules. Signals route on M2 to
+M7 (M1 holds only cell pins and rails).
+
+Clocking and scan. Each domain has one clock port on the west edge. Flops are swapped to their
+scan twins after the floorplan and stitched into 15 chains of ``core_clk`` (about 1,000 flops
+each) and one chain of ``fabric_clk`` (214 flops), in order of location, after the first global
+placement. No chain ends on a synchronizer's first stage.
