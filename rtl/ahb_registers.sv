@@ -5,6 +5,7 @@ module ahb_registers #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [31:0] haddr,
   input  logic [1:0]  htrans,
@@ -72,14 +73,25 @@ module ahb_registers #(
   always_ff @(posedge clk) begin
     if (reset) begin
       interrupt_enable <= '0;
+    end else if (write_control) begin
+      interrupt_enable <= hwdata[1:0];
+    end
+  end
+
+  logic latency_clk;
+
+  clock_gate u_latency_gate (
+    .clk(clk),
+    .enable(reset || write_latency),
+    .test_enable(scan_en),
+    .gated_clk(latency_clk)
+  );
+
+  always_ff @(posedge latency_clk) begin
+    if (reset) begin
       latency <= LATENCY_RESET;
     end else begin
-      if (write_control) begin
-        interrupt_enable <= hwdata[1:0];
-      end
-      if (write_latency) begin
-        latency <= hwdata;
-      end
+      latency <= hwdata;
     end
   end
 
@@ -97,13 +109,22 @@ module ahb_registers #(
   logic [15:0] duplicate_count;
   logic [31:0] applied_latency;
 
-  always_ff @(posedge clk) begin
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk(clk),
+    .enable(reset || report_valid),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (reset) begin
       report_seen <= 1'b0;
       late_count <= '0;
       duplicate_count <= '0;
       applied_latency <= '0;
-    end else if (report_valid) begin
+    end else begin
       report_seen <= 1'b1;
       late_count <= report_late;
       duplicate_count <= report_duplicate;

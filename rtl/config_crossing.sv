@@ -6,6 +6,7 @@ module config_crossing (
   input  logic [31:0] fabric_latency,
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        scan_en,
   output logic        snapshot_valid,
   output logic [31:0] snapshot_latency
 );
@@ -50,10 +51,17 @@ module config_crossing (
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
-    if (capture) begin
-      held_latency <= fabric_latency;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk(fabric_clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_latency <= fabric_latency;
   end
 
   // synchronize the acknowledge
@@ -81,10 +89,17 @@ module config_crossing (
   end
 
   // Take nothing in reset, so that the output changes only with a pulse.
-  always_ff @(posedge core_clk) begin
-    if (take && !core_reset) begin
-      snapshot_latency <= held_latency;
-    end
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk(core_clk),
+    .enable(take && !core_reset),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_latency <= held_latency;
   end
 
 endmodule

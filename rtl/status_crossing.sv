@@ -6,6 +6,7 @@ module status_crossing (
   input  logic [63:0] core_status,
   input  logic        fabric_clk,
   input  logic        fabric_reset,
+  input  logic        scan_en,
   output logic        report_valid,
   output logic [63:0] report_status
 );
@@ -50,10 +51,17 @@ module status_crossing (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (capture) begin
-      held_status <= core_status;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk(core_clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_status <= core_status;
   end
 
   // synchronize the acknowledge
@@ -81,10 +89,17 @@ module status_crossing (
   end
 
   // Take nothing in reset, so that the output changes only with a pulse.
-  always_ff @(posedge fabric_clk) begin
-    if (take && !fabric_reset) begin
-      report_status <= held_status;
-    end
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk(fabric_clk),
+    .enable(take && !fabric_reset),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    report_status <= held_status;
   end
 
 endmodule

@@ -421,6 +421,7 @@ module tile_prescheduler #(
     ) u_ahb_registers (
         .clk          (fabric_clk),
         .reset        (fabric_reset),
+        .scan_en      (scan_en),
         .hsel         (ahb_hsel),
         .haddr        (ahb_haddr),
         .htrans       (ahb_htrans),
@@ -445,6 +446,7 @@ module tile_prescheduler #(
         .fabric_latency  (fabric_latency),
         .core_clk        (core_clk),
         .core_reset      (core_reset),
+        .scan_en         (scan_en),
         .snapshot_valid  (snapshot_valid),
         .snapshot_latency(snapshot_latency)
     );
@@ -455,6 +457,7 @@ module tile_prescheduler #(
         .core_status  (core_status),
         .fabric_clk   (fabric_clk),
         .fabric_reset (fabric_reset),
+        .scan_en      (scan_en),
         .report_valid (report_valid),
         .report_status(report_status)
     );
