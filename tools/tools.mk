@@ -15,6 +15,7 @@ run_reference = gatesyn ref --threads $(THREADS) --top $(TOP) $(if $(CALENDAR_DE
 	$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES)
 
 # Equivalence of a netlist with the reference, scan held off and the scan outputs taken off the netlist too
+# Where the reference holds values that the RTL leaves open (x), any value of the netlist passes there.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs below.
 EQ_WORK = $(shell realpath -m $(FLOW_DIR)/eqcheck)
 define run_equivalence
@@ -24,7 +25,17 @@ define run_equivalence
 	python3 scripts/remove_ports.py $(1) $(EQ_WORK)/in/net.v --port scan_out
 	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_WORK)/in/stages
 	libs=$$(for lib in $(SYNTH_LIBS); do printf "'%s', " "$$(realpath $$lib)"; done) && \
-		sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$${libs%, }|" \
+		golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLOW_DIR)/1_synth_ref.v.findings && echo dont_care || echo free) && \
+		sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
 		tools/eqcheck_job.yaml > $(EQ_WORK)/job.yaml
 	cd $(EQ_WORK) && eqcheck --config job.yaml
 endef
+
+# Options and steps of the router's own, read by the layout stages after placement
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# Four-state simulation of the reset check; the exit code fails the run on an unknown control output
+run_reset_check = poppy sim -f $(1) --top reset_unknown_tb --seed 1 $(2)
+
+# Four-state scan shift of a netlist with cell models and no timing
+run_scan_sim = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS)
