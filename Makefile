@@ -24,9 +24,18 @@ CELL_VIEWS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_
 VT_FLAVORS ?= RVT LVT
 SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_VIEWS))))
 SYNTH_LIBS := $(SS_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# The memories have one view, which serves both corners
+SLOW_LIBS := $(SYNTH_LIBS)
+FAST_LIBS := $(subst _SS_,_FF_,$(SS_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+# The memories have abstracts only, and stay empty cells in the GDS
+GDS_ALLOW_EMPTY := fakeram_.*|fakeregfile_.*
+
+# Sign-off runs its checks side by side, one core each
+SIGNOFF_JOBS ?= 8
 
 # Build folders
 FLOW_DIR ?= build/flow
@@ -34,10 +43,10 @@ SYNTH_DIR := $(FLOW_DIR)
 STAMP_DIR := $(FLOW_DIR)/stamps
 
 export TOP RTL_FILES MACROS CALENDAR_DEPTH SDC_FUNC SDC_SHIFT SIGNOFF_DIR THREADS
-export PLATFORM_DIR SYNTH_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_DIR SYNTH_DIR
+export PLATFORM_DIR SYNTH_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_DIR SYNTH_DIR
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all ci platform synth floorplan place check-layout eqcheck early picture clean FORCE
+.PHONY: all ci platform synth floorplan place cts route finish gds check-layout eqcheck early picture signoff clean FORCE
 all: place
 
 # Write the digest of the named files and words into the target, touching it only when the digest changes
@@ -94,6 +103,44 @@ $(STAMP_DIR)/place: $(FLOW_DIR)/2_floorplan.odb FORCE
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place
 	$(call run_layout,place)
 
+# Clock trees, setup repair and hold repair at both corners
+cts: $(FLOW_DIR)/4_cts.odb
+
+LATE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/checks.tcl $(LAYOUT_HOOKS)
+
+$(STAMP_DIR)/cts: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_place.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/cts.tcl,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts
+	$(call run_layout,cts)
+
+# Global and detailed routing, antenna repair and fill
+route: $(FLOW_DIR)/5_route.odb
+
+$(STAMP_DIR)/route: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_cts.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/route.tcl,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route
+	$(call run_layout,route)
+
+# Final database, DEF and netlist
+finish: $(FLOW_DIR)/6_final.def
+
+$(STAMP_DIR)/finish: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_route.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/finish.tcl,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/6_final.def: $(STAMP_DIR)/finish
+	$(call run_layout,finish)
+
+# GDS from the final DEF and the kit's cell layouts, checked for the withdrawn memory
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--pin-datatype 251 --drawn-datatype 0 -o $@ 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	python3 scripts/check_withdrawn.py $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $@
+
 # Layout targets held by the project's own script
 check-layout: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
@@ -105,21 +152,60 @@ eqcheck: $(FLOW_DIR)/3_place.odb
 
 # Constraints and taps before routing
 early: $(FLOW_DIR)/3_place.odb
-	signoff run -j $(THREADS) signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def
 
 # Checks of every landing
 ci:
 	python3 -m unittest discover -s model
-	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) reset-check
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) eqcheck
 
-# Layout picture of the placed block
-picture: $(FLOW_DIR)/3_place.odb
+# Control outputs known after reset, in a four-state simulation of the RTL
+RESET_CHECK_FILES := $(RTL_FILES) sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_R.v tb/reset_unknown_tb.sv
+reset-check:
+	@mkdir -p build/reset_check
+	printf '%s\n' $(RESET_CHECK_FILES) > build/reset_check/files.f
+	$(call run_reset_check,build/reset_check/files.f) | tee build/reset_check/run.log
+	grep -q '^RESET CHECK PASS' build/reset_check/run.log
+
+# Scan shift through every chain of a netlist, with cell models written from the slow Liberty files
+# SCAN_BREAK=N simulates a copy with two links of chain N swapped instead, which must fail.
+NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_BREAK ?=
+SCAN_DIR := build/scan_sim
+SCAN_MODELS := $(SCAN_DIR)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v
+
+$(SCAN_DIR)/cells.v: $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$(SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_DIR)/cells.v
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --models $(SCAN_MODELS) --bench tb/scan_shift_tb.sv \
+		--work $(SCAN_DIR) $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK)) --simulator '$(call run_scan_sim,{files})'
+
+# Layout pictures of the placed and the final block
+picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_FILE=$(abspath $(FLOW_DIR))/placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$(abspath $(FLOW_DIR))/final.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Whole sign-off run on the final layout, then the project's own checks of the same build
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
+signoff: $(FLOW_DIR)/6_final.gds
+	status=0; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
+		$(FLOW_DIR)/6_final.gds || status=1; \
+	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
+		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -45,9 +45,45 @@ set cut_pitch_upper 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+# M2 keeps the platform's 25% of its tracks in hand for pin access. The upper layers keep 10%, because the vertical
+# wires into the north pass-through fence crowd its lower edge, and the die is under 30% used elsewhere.
+set route_adjustments {M2 0.25 M3-M7 0.10}
+set route_congestion_iterations 100
+set route_iterations 64
+# Global routing stops the flow when setup misses by more than the repair on global routes is asked to close.
+set route_setup_floor 40
+# Each threshold flavour in the rows needs decoupling and filler cells of its own implant.
+set decap_cells {}
+set filler_cells {}
+foreach flavour {R L} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Placement
 set place_density_margin 0.10
+
+# Clock tree
+# Clock wires are estimated as M5, whose resistance is well under the platform's blend for clock nets.
+set clock_estimate_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_max_skew 40
+set clock_max_slew 60
+set memory_clock_pins {clk wclk rclk}
+set clock_memory_buffer BUFx12_ASAP7_75t_L
+set scan_enable_fanout 64
+
+# Ports
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
 
 # Scan
 set scan_chains_core 15

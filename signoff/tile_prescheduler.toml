@@ -58,5 +58,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Handshake crossings between core_clk and fabric_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
+reason = "request and acknowledge of the two four-phase handshakes, each into a two-flop bit_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_latency"]
+to = ["u_config_crossing.snapshot_latency"]
+reason = "the held latency stays stable while the acknowledge is high, and the core loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_status"]
+to = ["u_status_crossing.report_status"]
+reason = "the held status stays stable while the acknowledge is high, and the fabric loads it only on the synchronized acknowledge"
+
 [power]
 workload = "test=workload"
+
+# Feed points of the core's grid
+# The core's straps above M9 run east to west, VDD and VSS in turn every 10.8 um, so each rail has a strap every
+# 21.6 um. Each one feeds the block at every crossing with an M9 strap of its own net. This pitch is an assumption of
+# the block, not a figure of the specification, and the IR figures are estimates that rest on the macro power above.
+sources.VDD = [
+    ["M9", 7.36, 5.4], ["M9", 18.16, 5.4], ["M9", 28.96, 5.4], ["M9", 39.76, 5.4], ["M9", 50.56, 5.4], ["M9", 61.36, 5.4], ["M9", 72.16, 5.4], ["M9", 82.96, 5.4], ["M9", 93.76, 5.4], ["M9", 104.56, 5.4], ["M9", 115.36, 5.4], ["M9", 126.16, 5.4], ["M9", 136.96, 5.4], ["M9", 147.76, 5.4], ["M9", 158.56, 5.4], ["M9", 169.36, 5.4], ["M9", 180.16, 5.4], ["M9", 190.96, 5.4], ["M9", 201.76, 5.4], ["M9", 212.56, 5.4],
+    ["M9", 7.36, 27.0], ["M9", 18.16, 27.0], ["M9", 28.96, 27.0], ["M9", 39.76, 27.0], ["M9", 50.56, 27.0], ["M9", 61.36, 27.0], ["M9", 72.16, 27.0], ["M9", 82.96, 27.0], ["M9", 93.76, 27.0], ["M9", 104.56, 27.0], ["M9", 115.36, 27.0], ["M9", 126.16, 27.0], ["M9", 136.96, 27.0], ["M9", 147.76, 27.0], ["M9", 158.56, 27.0], ["M9", 169.36, 27.0], ["M9", 180.16, 27.0], ["M9", 190.96, 27.0], ["M9", 201.76, 27.0], ["M9", 212.56, 27.0],
+    ["M9", 7.36, 48.6], ["M9", 18.16, 48.6], ["M9", 28.96, 48.6], ["M9", 39.76, 48.6], ["M9", 50.56, 48.6], ["M9", 61.36, 48.6], ["M9", 72.16, 48.6], ["M9", 82.96, 48.6], ["M9", 93.76, 48.6], ["M9", 104.56, 48.6], ["M9", 115.36, 48.6], ["M9", 126.16, 48.6], ["M9", 136.96, 48.6], ["M9", 147.76, 48.6], ["M9", 158.56, 48.6], ["M9", 169.36, 48.6], ["M9", 180.16, 48.6], ["M9", 190.96, 48.6], ["M9", 201.76, 48.6], ["M9", 212.56, 48.6],
+    ["M9", 7.36, 70.2], ["M9", 18.16, 70.2], ["M9", 28.96, 70.2], ["M9", 39.76, 70.2], ["M9", 50.56, 70.2], ["M9", 61.36, 70.2], ["M9", 72.16, 70.2], ["M9", 82.96, 70.2], ["M9", 93.76, 70.2], ["M9", 104.56, 70.2], ["M9", 115.36, 70.2], ["M9", 126.16, 70.2], ["M9", 136.96, 70.2], ["M9", 147.76, 70.2], ["M9", 158.56, 70.2], ["M9", 169.36, 70.2], ["M9", 180.16, 70.2], ["M9", 190.96, 70.2], ["M9", 201.76, 70.2], ["M9", 212.56, 70.2],
+    ["M9", 7.36, 91.8], ["M9", 18.16, 91.8], ["M9", 28.96, 91.8], ["M9", 39.76, 91.8], ["M9", 50.56, 91.8], ["M9", 61.36, 91.8], ["M9", 72.16, 91.8], ["M9", 82.96, 91.8], ["M9", 93.76, 91.8], ["M9", 104.56, 91.8], ["M9", 115.36, 91.8], ["M9", 126.16, 91.8], ["M9", 136.96, 91.8], ["M9", 147.76, 91.8], ["M9", 158.56, 91.8], ["M9", 169.36, 91.8], ["M9", 180.16, 91.8], ["M9", 190.96, 91.8], ["M9", 201.76, 91.8], ["M9", 212.56, 91.8],
+    ["M9", 7.36, 113.4], ["M9", 18.16, 113.4], ["M9", 28.96, 113.4], ["M9", 39.76, 113.4], ["M9", 50.56, 113.4], ["M9", 61.36, 113.4], ["M9", 72.16, 113.4], ["M9", 82.96, 113.4], ["M9", 93.76, 113.4], ["M9", 104.56, 113.4], ["M9", 115.36, 113.4], ["M9", 126.16, 113.4], ["M9", 136.96, 113.4], ["M9", 147.76, 113.4], ["M9", 158.56, 113.4], ["M9", 169.36, 113.4], ["M9", 180.16, 113.4], ["M9", 190.96, 113.4], ["M9", 201.76, 113.4], ["M9", 212.56, 113.4],
+    ["M9", 7.36, 135.0], ["M9", 18.16, 135.0], ["M9", 28.96, 135.0], ["M9", 39.76, 135.0], ["M9", 50.56, 135.0], ["M9", 61.36, 135.0], ["M9", 72.16, 135.0], ["M9", 82.96, 135.0], ["M9", 93.76, 135.0], ["M9", 104.56, 135.0], ["M9", 115.36, 135.0], ["M9", 126.16, 135.0], ["M9", 136.96, 135.0], ["M9", 147.76, 135.0], ["M9", 158.56, 135.0], ["M9", 169.36, 135.0], ["M9", 180.16, 135.0], ["M9", 190.96, 135.0], ["M9", 201.76, 135.0], ["M9", 212.56, 135.0],
+]
+sources.VSS = [
+    ["M9", 4.16, 16.2], ["M9", 14.96, 16.2], ["M9", 25.76, 16.2], ["M9", 36.56, 16.2], ["M9", 47.36, 16.2], ["M9", 58.16, 16.2], ["M9", 68.96, 16.2], ["M9", 79.76, 16.2], ["M9", 90.56, 16.2], ["M9", 101.36, 16.2], ["M9", 112.16, 16.2], ["M9", 122.96, 16.2], ["M9", 133.76, 16.2], ["M9", 144.56, 16.2], ["M9", 155.36, 16.2], ["M9", 166.16, 16.2], ["M9", 176.96, 16.2], ["M9", 187.76, 16.2], ["M9", 198.56, 16.2], ["M9", 209.36, 16.2], ["M9", 220.16, 16.2],
+    ["M9", 4.16, 37.8], ["M9", 14.96, 37.8], ["M9", 25.76, 37.8], ["M9", 36.56, 37.8], ["M9", 47.36, 37.8], ["M9", 58.16, 37.8], ["M9", 68.96, 37.8], ["M9", 79.76, 37.8], ["M9", 90.56, 37.8], ["M9", 101.36, 37.8], ["M9", 112.16, 37.8], ["M9", 122.96, 37.8], ["M9", 133.76, 37.8], ["M9", 144.56, 37.8], ["M9", 155.36, 37.8], ["M9", 166.16, 37.8], ["M9", 176.96, 37.8], ["M9", 187.76, 37.8], ["M9", 198.56, 37.8], ["M9", 209.36, 37.8], ["M9", 220.16, 37.8],
+    ["M9", 4.16, 59.4], ["M9", 14.96, 59.4], ["M9", 25.76, 59.4], ["M9", 36.56, 59.4], ["M9", 47.36, 59.4], ["M9", 58.16, 59.4], ["M9", 68.96, 59.4], ["M9", 79.76, 59.4], ["M9", 90.56, 59.4], ["M9", 101.36, 59.4], ["M9", 112.16, 59.4], ["M9", 122.96, 59.4], ["M9", 133.76, 59.4], ["M9", 144.56, 59.4], ["M9", 155.36, 59.4], ["M9", 166.16, 59.4], ["M9", 176.96, 59.4], ["M9", 187.76, 59.4], ["M9", 198.56, 59.4], ["M9", 209.36, 59.4], ["M9", 220.16, 59.4],
+    ["M9", 4.16, 81.0], ["M9", 14.96, 81.0], ["M9", 25.76, 81.0], ["M9", 36.56, 81.0], ["M9", 47.36, 81.0], ["M9", 58.16, 81.0], ["M9", 68.96, 81.0], ["M9", 79.76, 81.0], ["M9", 90.56, 81.0], ["M9", 101.36, 81.0], ["M9", 112.16, 81.0], ["M9", 122.96, 81.0], ["M9", 133.76, 81.0], ["M9", 144.56, 81.0], ["M9", 155.36, 81.0], ["M9", 166.16, 81.0], ["M9", 176.96, 81.0], ["M9", 187.76, 81.0], ["M9", 198.56, 81.0], ["M9", 209.36, 81.0], ["M9", 220.16, 81.0],
+    ["M9", 4.16, 102.6], ["M9", 14.96, 102.6], ["M9", 25.76, 102.6], ["M9", 36.56, 102.6], ["M9", 47.36, 102.6], ["M9", 58.16, 102.6], ["M9", 68.96, 102.6], ["M9", 79.76, 102.6], ["M9", 90.56, 102.6], ["M9", 101.36, 102.6], ["M9", 112.16, 102.6], ["M9", 122.96, 102.6], ["M9", 133.76, 102.6], ["M9", 144.56, 102.6], ["M9", 155.36, 102.6], ["M9", 166.16, 102.6], ["M9", 176.96, 102.6], ["M9", 187.76, 102.6], ["M9", 198.56, 102.6], ["M9", 209.36, 102.6], ["M9", 220.16, 102.6],
+    ["M9", 4.16, 124.2], ["M9", 14.96, 124.2], ["M9", 25.76, 124.2], ["M9", 36.56, 124.2], ["M9", 47.36, 124.2], ["M9", 58.16, 124.2], ["M9", 68.96, 124.2], ["M9", 79.76, 124.2], ["M9", 90.56, 124.2], ["M9", 101.36, 124.2], ["M9", 112.16, 124.2], ["M9", 122.96, 124.2], ["M9", 133.76, 124.2], ["M9", 144.56, 124.2], ["M9", 155.36, 124.2], ["M9", 166.16, 124.2], ["M9", 176.96, 124.2], ["M9", 187.76, 124.2], ["M9", 198.56, 124.2], ["M9", 209.36, 124.2], ["M9", 220.16, 124.2],
+    ["M9", 4.16, 145.8], ["M9", 14.96, 145.8], ["M9", 25.76, 145.8], ["M9", 36.56, 145.8], ["M9", 47.36, 145.8], ["M9", 58.16, 145.8], ["M9", 68.96, 145.8], ["M9", 79.76, 145.8], ["M9", 90.56, 145.8], ["M9", 101.36, 145.8], ["M9", 112.16, 145.8], ["M9", 122.96, 145.8], ["M9", 133.76, 145.8], ["M9", 144.56, 145.8], ["M9", 155.36, 145.8], ["M9", 166.16, 145.8], ["M9", 176.96, 145.8], ["M9", 187.76, 145.8], ["M9", 198.56, 145.8], ["M9", 209.36, 145.8], ["M9", 220.16, 145.8],
+]

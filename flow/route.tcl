@@ -1,0 +1,84 @@
+# Routing stage
+
+set stage_input $::env(FLOW_DIR)/4_cts.odb
+set clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set reports $flow_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Route globally
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers share} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+
+# Judge the global route before detailed routing
+# The final congestion table ends in the overflow of every layer, summed in its last column.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
+    error "route: no final congestion table in the global route's report"
+}
+puts "route: global route overflow $overflow gcell edges ($horizontal horizontal, $vertical vertical)"
+if {$overflow > 0} {
+    error "route: global route overflows on $overflow gcell edges, see $reports/5_global_route_congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_corners 5_global_route
+set setup_slack [worst_slack -corner slow -max]
+if {$setup_slack < -$route_setup_floor} {
+    error [format "route: setup misses by %.1f ps after global routing, more than the %.1f ps that repair may close" \
+        [expr {-$setup_slack}] $route_setup_floor]
+}
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}[options_for repair_timing_setup]
+repair_timing -hold -hold_margin $hold_margin {*}[options_for repair_timing_hold]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners 5_global_route_repaired
+
+# Fill the rows with decoupling and filler cells
+# They go in before detailed routing, because the decoupling cells' M1 shapes would meet wires already laid.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement -verbose
+
+# Check and repair antennas
+set antenna_violations [check_antennas -report_file $reports/5_antenna_global.rpt]
+puts "route: $antenna_violations antenna violations on the global routes"
+if {$antenna_violations} {
+    repair_antennas -jumper_only
+}
+
+# Route in detail on M2 to M7
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
+    -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+    {*}[options_for detailed_route]
+set route_violations [drt::detailed_route_num_drvs]
+puts "route: $route_violations violations after detailed routing"
+run_hook after_detailed_route
+
+# Check the filled rows and the supplies
+global_connect
+check_placement -verbose
+check_supplies
+set antenna_violations [check_antennas -report_file $reports/5_antenna.rpt]
+puts "route: $antenna_violations antenna violations on the detailed routes"
+
+# Save, then time on extracted wires
+save_stage 5_route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/5_route.spef
+}
+report_clock_skew
+report_corners 5_route
+puts "route: $route_violations routing violations, $antenna_violations antenna violations"
