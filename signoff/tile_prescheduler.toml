@@ -1,6 +1,8 @@
 # Tile prescheduler sign-off
 include = "signoff/tile_prescheduler.limits.toml"
 design = "design.json"
+# The audit of the SS timing session on the filled layout ran past an hour at the default patience
+patience = 6
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -51,6 +53,18 @@ load_ff = 8
 name = "*_clk"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# AHB-Lite inputs that the register map does not decode
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "registers are 32-bit words at offsets 0x00 to 0xFC: haddr[31:8] and haddr[1:0], hsize, hburst and hprot are not decoded, and htrans[1] alone tells a transfer from IDLE and BUSY"
+
+# AHB-Lite responses that never change
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has no wait states and answers every transfer OKAY"
 
 [[inserted]]
 hold = { scan_en = 0 }
