@@ -158,7 +158,7 @@ early: $(FLOW_DIR)/3_place.odb
 ci:
 	python3 -m unittest discover -s model
 	$(MAKE) reset-check
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-layout
 	$(MAKE) early

@@ -52,6 +52,50 @@ tree exists. Area is the core area. Instances are placed cells and macros withou
      - not routed
      - 37,427
      - 83,652
+   * - R2e
+     - dbab8ab
+     - 48
+     - clock tree, hold repair
+     - +33.6
+     - 0
+     - +7.6 (FF)
+     - not routed
+     - not routed
+     - 31,831
+     - 73,201
+   * - R3
+     - dbab8ab
+     - 48
+     - detailed route, fill, GDS
+     - +41.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 2 (router)
+     - 31,831
+     - 73,201
+   * - S1
+     - dbab8ab
+     - 48
+     - whole sign-off run on R3
+     - +57.2
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 128 (deck, 74 of 368 windows)
+     - 31,831
+     - 73,201
+   * - R4
+     - aa4af48 and a column gap
+     - 48
+     - detailed route
+     - +32.0
+     - 0
+     - -44.1 (SS), -35.3 (FF)
+     - 0
+     - 0 (router)
+     - 31,831
+     - not kept
 
 Records
 -------
@@ -60,3 +104,7 @@ Records
    :maxdepth: 1
 
    trial_depths
+   clock_tree
+   routing
+   signoff_first
+   column_gap
