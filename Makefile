@@ -203,6 +203,8 @@ signoff: $(FLOW_DIR)/6_final.gds
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
 	exit $$status

@@ -272,7 +272,7 @@ def check_chains(report, design, settings):
                 found.append(("port", pin))
             elif pin == "SI":
                 found.append(("flop", instance))
-            elif pin == "A" and re.match(r"(BUF|HB)", design.components[instance]["master"]):
+            elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", design.components[instance]["master"]):
                 found.extend(successors(design.net_of.get((instance, "Y"))))
         return found
 
