@@ -63,8 +63,8 @@ foreach {pattern stage} {pass_in_* pass_stage_1 pass_out_* pass_stage_2} {
 detailed_placement
 
 # Take the memory clock pins off their clock nets
-# The tree builder gives macros a tree of their own, which clocked them well ahead of their flops and cost many hold
-# buffers, so each memory joins the register tree once that is built.
+# The tree builder would give the macros a tree of their own, balanced apart from the flops that feed them, so each
+# memory joins the register tree once that is built.
 set memory_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -158,9 +158,8 @@ foreach inst $scan_enable_buffers {
 }
 
 # Repair setup at the slow corner, then hold at both
-repair_timing -setup -setup_margin $setup_margin {*}[options_for repair_timing_setup]
-repair_timing -hold -hold_margin $hold_margin {*}[options_for repair_timing_hold]
-run_hook after_clock_repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 foreach inst $scan_enable_buffers {
     $inst setDoNotTouch 0

@@ -18,13 +18,14 @@ global_route -allow_congestion -congestion_iterations $route_congestion_iteratio
 set route_log [utl::teeStringEnd]
 
 # Judge the global route before detailed routing
-# The final congestion table ends in the overflow of every layer, summed in its last column.
+# The last row of the final congestion table gives the largest overflow of a horizontal and of a vertical gcell edge,
+# then the total overflow in tracks over all edges.
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
     error "route: no final congestion table in the global route's report"
 }
-puts "route: global route overflow $overflow gcell edges ($horizontal horizontal, $vertical vertical)"
+puts "route: global route overflow $overflow tracks, at most $horizontal on a horizontal and $vertical on a vertical edge"
 if {$overflow > 0} {
-    error "route: global route overflows on $overflow gcell edges, see $reports/5_global_route_congestion.rpt"
+    error "route: global route overflows by $overflow tracks, see $reports/5_global_route_congestion.rpt"
 }
 estimate_parasitics -global_routing
 report_corners 5_global_route
@@ -37,8 +38,8 @@ if {$setup_slack < -$route_setup_floor} {
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}[options_for repair_timing_setup]
-repair_timing -hold -hold_margin $hold_margin {*}[options_for repair_timing_hold]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -59,11 +60,9 @@ if {$antenna_violations} {
 
 # Route in detail on M2 to M7
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
-    -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1 \
-    {*}[options_for detailed_route]
+    -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set route_violations [drt::detailed_route_num_drvs]
 puts "route: $route_violations violations after detailed routing"
-run_hook after_detailed_route
 
 # Check the filled rows and the supplies
 global_connect
