@@ -52,6 +52,9 @@ The drop on VDD peaks at the north payload macro in the west band, the corner of
 from the feed points around it. The figures are estimates that rest on the specification's
 macro power (4 mW per ``fakeram_256x64`` and 3 mW per ``fakeregfile_64x64``).
 
+The run's report folder was emptied later by a second run started without its own output
+folder, so the figures above are those copied from its report before that.
+
 The timing audit ran past its time-out on a layout of 180,749 instances with fill and decoupling
 cells. ``patience`` is now 6 for the next whole run. A separate run of these four checks was
 started on the same layout and had not ended when this record was written.
