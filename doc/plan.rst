@@ -268,8 +268,8 @@ scan flop.
        calendar, landing buffer, issue pipeline valid bits, counters and the applied
        configuration. The tile register file and payload macros keep their contents.
        ``rename_ready``, ``load_ready`` and ``engine_valid`` are low from the first edge at which
-       the reset is sampled. ``load_ready`` rises in the second cycle after the reset pipeline
-       releases. ``rename_ready`` rises once the first snapshot of the configuration has been
+       the reset is sampled. ``load_ready`` rises at the third rising edge that samples
+       ``core_rst_n`` high, one edge after the reset pipeline releases. ``rename_ready`` rises once the first snapshot of the configuration has been
        applied. Every outstanding tile load is cancelled by the same reset in the load unit, so
        no return from before the reset is presented afterwards. The pass-through keeps running.
    * - ``fabric_rst_n``
