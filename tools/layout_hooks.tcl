@@ -1,8 +1,14 @@
 # Layout options of the router's own
 
 # Bound the clock trees
-# Without a skew limit the tree builder spends skew on setup paths, which the port budgets can't take.
-dict set tool_options clock_tree_synthesis {-max_skew $::clock_max_skew -max_slew $::clock_max_slew}
+# Without a skew limit the tree builder spends skew on setup paths, which the port budgets can't take. The latencies
+# that the clock tree stage asks of the input registers are built as skew and then taken off the pins.
+dict set tool_options clock_tree_synthesis {-max_skew $::clock_max_skew -max_slew $::clock_max_slew -latency_as_skew}
+
+# Keep the routed cells in place during the ECO's timing repair
+# Without these the repair moves cells along late paths and may place a crowded die again, which rips up wires
+# that no edit needed.
+dict set tool_options repair_timing_routed {-skip_cell_moves -skip_placing_again}
 
 # Check the routed nets by their metal alone
 proc hook_check_routed {} {

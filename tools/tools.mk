@@ -10,6 +10,9 @@ run_synthesis = gatesyn --run-record $(SYNTH_DIR)/synth_record.json tools/synth.
 LAYOUT_VERSION = $(shell laypnr -version 2>&1 | head -1)
 run_layout = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 
+# Synthesis that keeps the units apart, for the size of each
+run_unit_synthesis = gatesyn --run-record $(1)/synth_record.json tools/synth_units.tcl
+
 # Word-level reference of the RTL without the scan outputs, written beside the netlist from the same sources
 run_reference = gatesyn ref --threads $(THREADS) --top $(TOP) $(if $(CALENDAR_DEPTH),-G CALENDAR_DEPTH=$(CALENDAR_DEPTH)) \
 	$(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES)
@@ -37,5 +40,11 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # Four-state simulation of the reset check; the exit code fails the run on an unknown control output
 run_reset_check = poppy sim -f $(1) --top reset_unknown_tb --seed 1 $(2)
 
+# Four-state reset check of a netlist with cell models and no timing
+run_reset_check_netlist = poppy sim -f $(1) --top reset_unknown_tb --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS) $(2)
+
 # Four-state scan shift of a netlist with cell models and no timing
 run_scan_sim = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS)
+
+# Layout session of one corner (ss or ff), which the script reads from VIEW_CORNER
+run_layout_corner = VIEW_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/logs/$(1)_$(2).log flow/$(1).tcl
