@@ -42,26 +42,6 @@ foreach stage {pass_stage_1 pass_stage_2} {
     [[$block findGroup $stage] getRegion] setRegionType INCLUSIVE
 }
 
-# Buffer the data ports
-# The pass-through's buffers join the fence of the flop stage at their edge, so that its wires stay inside the fence.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach {pattern stage} {pass_in_* pass_stage_1 pass_out_* pass_stage_2} {
-    set group [$block findGroup $stage]
-    set joined 0
-    foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]]} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                $group addInst $inst
-                incr joined
-            }
-        }
-    }
-    puts "ports: $joined buffers of $pattern joined $stage"
-}
-detailed_placement
-
 # Take the memory clock pins off their clock nets
 # The tree builder would give the macros a tree of their own, balanced apart from the flops that feed them, so each
 # memory joins the register tree once that is built.
@@ -79,6 +59,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock tree: [expr {[llength $memory_pins] / 2}] memory clock pins taken off the clock nets"
+
+# Ask for the input port registers ahead of the mean clock arrival
+# An input's minimum delay counts from the mean arrival, so a port register clocked after the mean needs hold buffers
+# on every bit. The tree builder turns a latency on a register's clock pin into skew, and then removes the latency.
+foreach {patterns lead} $port_register_leads {
+    set pins {}
+    foreach inst [get_fanout -from [get_ports $patterns] -endpoints_only -only_cells -flat] {
+        if {[string match SDFH* [get_property $inst ref_name]]} {
+            lappend pins [get_pins [get_full_name $inst]/CLK]
+        }
+    }
+    set_clock_latency $lead $pins
+    puts "clock tree: [llength $pins] registers behind $patterns asked for $lead ps"
+}
 
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -103,8 +97,47 @@ foreach net [$block getNets] {
     dict lappend leaves $port [list [$driver getInst] {*}[pin_centre $driver]]
 }
 
-# Give each memory a clock buffer of its own, fed like the nearest ungated leaf buffer of its clock
-# The memory then sees the same number of stages as the flops around it, and its large clock pin load stays off their nets.
+# Clock net at the input of the clock gate of the registers that drive a memory's inputs, or NULL
+# The nets are traced back through buffers and inverters, and the gate found for most input pins wins.
+proc writer_gate_net {inst} {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $::memory_clock_pins} continue
+        set net [$iterm getNet]
+        for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match SDFH* $master]} {
+                set clock [[[$driver getInst] findITerm CLK] getNet]
+                while {$clock ne "NULL"} {
+                    set source [$clock getFirstOutput]
+                    if {$source eq "NULL"} break
+                    set cell [[$source getInst] getMaster]
+                    if {[string match ICG* [$cell getName]]} {
+                        dict incr votes [[[$source getInst] findITerm CLK] getNet]
+                        break
+                    }
+                    if {![regexp {^(BUF|CKINV|INV)} [$cell getName]]} break
+                    set clock [[[$source getInst] findITerm A] getNet]
+                }
+                break
+            }
+            if {![regexp {^(BUF|INV)} $master]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    if {![dict size $votes]} {
+        return NULL
+    }
+    lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0
+}
+
+# Give each memory a clock buffer of its own, fed at the clock gate of the registers that write it
+# The memory then captures its inputs ahead of the registers that launch them, because its 50 ps input hold would
+# otherwise take several hold buffers on every input pin. Its read paths gain as much. A memory whose writers have no
+# clock gate is fed like the nearest ungated leaf buffer, a set number of stages further up. Its large clock pin load
+# stays off the registers' nets in both cases.
 set dbu [$block getDbUnitsPerMicron]
 set memory_buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
 set memory_nets {}
@@ -126,7 +159,18 @@ foreach {iterm port} $memory_pins {
                 set best_distance $distance
             }
         }
-        set feed [[$best findITerm A] getNet]
+        set feed [writer_gate_net $inst]
+        if {$feed ne "NULL" && [ungated_source $feed] eq $port} {
+            set like "the clock gate of its writers"
+        } else {
+            set like [$best getName]
+            set feed [[$best findITerm A] getNet]
+            for {set stage 0} {$stage < $memory_clock_lead_stages} {incr stage} {
+                set driver [$feed getFirstOutput]
+                if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+                set feed [[[$driver getInst] findITerm A] getNet]
+            }
+        }
         set buffer [odb::dbInst_create $block $memory_buffer_master "clkbuf_memory_[regsub -all {\W} $name _]"]
         $buffer setLocation [expr {$x - [$memory_buffer_master getWidth] / 2}] $y
         $buffer setPlacementStatus PLACED
@@ -135,8 +179,7 @@ foreach {iterm port} $memory_pins {
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         dict set memory_nets $name $net
-        puts [format "clock tree: %s fed from %s like %s, %.1f um away" $name [$feed getName] [$best getName] \
-            [expr {$best_distance / double($dbu)}]]
+        puts "clock tree: $name fed from [$feed getName] like $like"
     }
     $iterm connect [dict get $memory_nets $name]
 }
@@ -150,6 +193,10 @@ estimate_parasitics -placement
 report_clock_skew
 report_corners 4_cts_tree
 
+# Order the scan chains by clock arrival
+source $script_dir/scan_stitch.tcl
+order_chains_by_clock $reports/4_cts_scan_chains.txt
+
 # Keep the scan_en tree through timing repair
 # scan_en is held constant in both modes, so no timed path needs its buffers and setup repair would take them out.
 set scan_enable_buffers [lindex [buffer_tree scan_en] 0]
@@ -158,8 +205,14 @@ foreach inst $scan_enable_buffers {
 }
 
 # Repair setup at the slow corner, then hold at both
+# The hold misses are written by endpoint and cause before each repair and after the last.
+source $script_dir/hold_causes.tcl
+report_hold_causes $reports/4_cts_hold_causes_tree.txt fast $hold_margin $clock_max_skew_hold
 repair_timing -setup -setup_margin $setup_margin
+report_hold_causes $reports/4_cts_hold_causes_setup.txt fast $hold_margin $clock_max_skew_hold
+report_hold_causes $reports/4_cts_hold_causes_setup_slow.txt slow $hold_margin $clock_max_skew_hold
 repair_timing -hold -hold_margin $hold_margin
+report_hold_causes $reports/4_cts_hold_causes_repaired.txt fast $hold_margin $clock_max_skew_hold
 
 foreach inst $scan_enable_buffers {
     $inst setDoNotTouch 0

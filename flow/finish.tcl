@@ -1,6 +1,6 @@
 # Finishing stage
 
-set stage_input $::env(FLOW_DIR)/5_route.odb
+set stage_input $::env(FLOW_DIR)/5_eco.odb
 set clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 set reports $flow_dir/reports

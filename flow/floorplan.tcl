@@ -29,23 +29,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [area_of [expr {$twin eq "" ? $master : $twin}]]}]
 }
 
-# Size the core for the target utilization, taps included
-# Every row piece gets a tap at both ends, and the checkerboard puts one in every other tap distance of a row.
+# Size the die for the target utilization, taps included
+# The die, not the core, takes the set aspect, because the die is the outline that the chip receives. With the core
+# height from the rows, the die width follows from the aspect and the core width from the die width, on the site grid.
 set tap_area [area_of [$db findMaster $tap_master]]
 set taps 0
 for {set pass 0} {$pass < 4} {incr pass} {
     set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-    set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
+    set core_height [expr {(sqrt(($core_margin * ($die_aspect - 1)) ** 2 + $die_aspect * $core_area) \
+        - $core_margin * ($die_aspect - 1)) / $die_aspect}]
+    set rows [expr {int(round($core_height / $row_height))}]
     set core_height [expr {$rows * $row_height}]
-    set sites [expr {int(round($core_area / $core_height / $site_width))}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    set sites [expr {int(round(($die_aspect * $die_height - 2 * $core_margin) / $site_width))}]
     set core_width [expr {$sites * $site_width}]
     set taps [expr {$rows * (2 + int($core_width / (2 * $tap_distance))) + $macro_rows}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %d taps" $cell_area $macro_area $taps]
-puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
-    $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, aspect %.4f, %.1f um2" \
+    $core_width $core_height $rows $sites $die_width $die_height [expr {$die_width / $die_height}] \
+    [expr {$die_width * $die_height}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \

@@ -27,7 +27,7 @@ proc master_size {name} {
 # Banks 0 and 1 form the north row and banks 2 and 3 the south row, with bank 0 and 2 in the west column.
 lassign [master_size fakeram_256x64] bank_width bank_height
 set right_offset [snap_up [expr {$bank_width + $bank_pair_channel}]]
-set column_pitch [snap_up [expr {$right_offset + $bank_width}]]
+set column_pitch [snap_up [expr {$right_offset + $bank_width + $bank_column_gap}]]
 set east_band_x [snap_down [expr {$core_x1 - $column_pitch - $right_offset - $bank_width}]]
 set placed 0
 foreach inst [$block getInsts] {

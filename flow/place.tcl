@@ -78,6 +78,25 @@ save_stage 3_gpl
 stitch_scan_chains $reports/scan_chains.txt
 save_stage 3_scan
 
+# Buffer the data ports
+# The pass-through's buffers join the fence of the flop stage at their edge, so that its wires stay inside the fence.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach {pattern stage} {pass_in_* pass_stage_1 pass_out_* pass_stage_2} {
+    set group [$block findGroup $stage]
+    set joined 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+    puts "ports: $joined buffers of $pattern joined $stage"
+}
+
 # Buffer the high-fanout nets
 # scan_en is freed for the repair so that its net gets a buffer tree, then held at 0 again as the constraints hold it.
 estimate_parasitics -placement

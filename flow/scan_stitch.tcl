@@ -185,3 +185,141 @@ proc stitch_scan_chains {report} {
     }
     puts "scan: $chain chains stitched"
 }
+
+# Flop or port that drives a scan input, traced back through buffers and inverters
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [list port [lindex [$net getBTerms] 0]]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan: net [$net getName] before [[$iterm getInst] getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list flop $inst]
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            error "scan: [[$iterm getInst] getName] is reached through $master"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "scan: [[$iterm getInst] getName] has an open scan input"
+}
+
+# Latest clock arrival at a flop's clock pin, over corners
+proc clock_pin_arrival {inst} {
+    set pin [get_pins [$inst getName]/CLK]
+    set latest ""
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set arrival [[$paths next] arrival]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        $paths finish
+    }
+    if {$latest eq ""} {
+        error "scan: [$inst getName] has no clock arrival"
+    }
+    return $latest
+}
+
+# Order each chain from its latest to its earliest clocked leaf group
+# A shift path from one flop to the next has no logic, so it meets hold only where the capture clock is not later
+# than the launch clock. Within a group of flops on one leaf clock net the order by location stays.
+proc order_chains_by_clock {report} {
+    set block [ord::get_db_block]
+    set next {}
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [scan_source [$inst findITerm SI]] kind source
+        if {$kind eq "port"} {
+            dict set heads [$source getName] $inst
+        } else {
+            dict set next [$source getName] $inst
+        }
+    }
+    set channel [open $report w]
+    set moved 0
+    foreach {port head} [lsort -stride 2 -dictionary $heads] {
+        if {![regexp {^scan_in\[(\d+)\]$} $port -> index]} {
+            error "scan: [$head getName] follows port $port"
+        }
+        set members [list $head]
+        while {[dict exists $next [[lindex $members end] getName]]} {
+            lappend members [dict get $next [[lindex $members end] getName]]
+        }
+
+        # Group the members by leaf clock net, in chain order, and rank the groups by their latest arrival
+        set groups {}
+        set latest {}
+        foreach inst $members {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict lappend groups $leaf $inst
+            set arrival [clock_pin_arrival $inst]
+            if {![dict exists $latest $leaf] || $arrival > [dict get $latest $leaf]} {
+                dict set latest $leaf $arrival
+            }
+        }
+        set ranked [lsort -real -decreasing -stride 2 -index 1 $latest]
+        set ordered {}
+        foreach {leaf arrival} $ranked {
+            lappend ordered {*}[dict get $groups $leaf]
+        }
+        set ordered [keep_synchronizers_together $ordered]
+        if {[string match *.first_stage* [[lindex $ordered end] getName]]} {
+            error "scan: chain $index would end on a synchronizer's first stage"
+        }
+
+        # Connect the scan inputs in the new order, from the net that fed the old head
+        # Each scan input joins its new predecessor's output directly, so the buffers and inverters that placement
+        # put on the old shift wires drop out, and with them any inversion that they added.
+        set net [[$head findITerm SI] getNet]
+        set tail_net [net_of [[lindex $members end] findITerm QN]]
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $net} {
+                $si disconnect
+                $si connect $net
+                incr moved
+            }
+            set net [net_of [$inst findITerm QN]]
+        }
+
+        # Move the cells before scan_out from the old last flop to the new one
+        set input ""
+        set chain_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        while {$chain_net ne "NULL"} {
+            set driver [$chain_net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} break
+            set input [[$driver getInst] findITerm A]
+            set chain_net [$input getNet]
+        }
+        if {$input eq "" || $chain_net ne $tail_net} {
+            error "scan: scan_out\[$index\] is not reached from the last flop of its chain through buffers"
+        }
+        $input disconnect
+        $input connect $net
+        puts $channel "chain $index [llength $ordered] groups [dict size $groups] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+    }
+    close $channel
+
+    # Remove the buffers and inverters that the shift wires no longer pass
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "scan: chains ordered by clock arrival, $moved scan inputs moved, $removed idle buffers removed"
+}

@@ -10,7 +10,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DL
 
 # Floorplan
 set core_utilization 0.52
-set core_aspect 1.5
+set die_aspect 1.5
 set core_margin 2.16
 set tap_distance 25
 
@@ -18,6 +18,9 @@ set tap_distance 25
 set macro_halo 1.0
 set macro_grid 0.048
 set bank_pair_channel 7.0
+# The two bank columns stand back to back, as far apart as their two keep-outs, so that their M4 obstructions keep the
+# router's spacing.
+set bank_column_gap 2.0
 set payload_west_offset 15.0
 
 # Pins
@@ -31,14 +34,20 @@ set pass_region_density 0.5
 # Power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-# M6 straps are as wide as the V6 arrays of the M6 to M9 stacks need.
+set memory_m5_strap {width 0.12 spacing 0.96 pitch 2.16 offset 0.48}
+# M6 straps are as wide as the V6 arrays to the M7 straps need.
 set m6_strap {width 0.544 spacing 0.192 pitch 10.8 offset 0.513}
-# M8 pairs sit midway between the M6 pairs, so that no M6 to M9 via stack meets an M8 strap of the other net.
+# M7 straps lie under the M9 straps, one per M9 strap and at the same pitch, at the widest M7 that the deck allows, so
+# that every M6 strap reaches M8 and M9 through a strap and no via stack lands a wide pad on M7.
+set m7_strap {width 0.544 spacing 2.656 pitch 10.8 offset 2.528}
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.153}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set supply_pin_layers {M8 M9}
 set top_supply_layer M9
-set cut_pitch_upper 0.114
+# The default via arrays above M6 stand closer than the deck's cut spacing allows, so each gets a wider pitch.
+set cut_pitch_v6 0.08
+set cut_pitch_v7 0.08
+set cut_pitch_v8 0.114
 
 # Routing
 # Signals may use M1 to M7, but M1 holds only cell pins and rails, so the router starts on M2.
@@ -76,6 +85,15 @@ set clock_max_skew 40
 set clock_max_slew 60
 set memory_clock_pins {clk wclk rclk}
 set clock_memory_buffer BUFx12_ASAP7_75t_L
+# A memory whose writers have no clock gate is fed one stage ahead of the nearest leaf buffer.
+set memory_clock_lead_stages 1
+# Input port registers are asked ahead of the tree. An input's minimum delay counts from the early arrival at the
+# register nearest the mean, and its register takes the late arrival, so the 5% derates on two clock paths that share
+# only the root cost about a tenth of the latency. The load return writes the whole landing buffer, a third of the
+# registers, so it is asked less to keep the mean in place.
+set port_register_leads {{pass_in_* rename_*} -60 load_* -30}
+# Hold misses count as clock skew where the capture clock is later than the launch clock by more than this
+set clock_max_skew_hold 10
 set scan_enable_fanout 64
 
 # Ports

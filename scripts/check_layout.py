@@ -132,8 +132,10 @@ def check_floorplan(report, design, sizes, settings):
     utilization = area(design, sizes) / (width * height)
     target = float(settings["core_utilization"])
     report.check(abs(utilization - target) <= 0.01, f"floorplan utilization {100 * utilization:.2f}% (target {100 * target:.0f}% within a point)")
-    aspect = width / height
-    report.check(abs(aspect - float(settings["core_aspect"])) <= 0.015, f"core aspect {aspect:.3f} (target {settings['core_aspect']}), {width:.3f} x {height:.3f} um")
+    die_width = design.die[2] - design.die[0]
+    die_height = design.die[3] - design.die[1]
+    aspect = die_width / die_height
+    report.check(abs(aspect - float(settings["die_aspect"])) <= 0.01, f"die aspect {aspect:.4f} (target {settings['die_aspect']}), {die_width:.3f} x {die_height:.3f} um")
     return (x0, y0, x1, y0 + height)
 
 
@@ -175,6 +177,11 @@ def check_macros(report, design, sizes, settings, core):
     west = [banks[i]["place"][0] for i in (0, 1, 4, 5)]
     east = [banks[i]["place"][0] for i in (2, 3, 6, 7)]
     report.check(min(north) > max(south) and min(east) > max(west), "tile banks form a 2 x 2 array of pairs, banks 0 and 1 to the north")
+
+    # Bank columns back to back, at least two keep-outs apart
+    for west_index, east_index in ((1, 2), (5, 6)):
+        gap = banks[east_index]["place"][0] - (banks[west_index]["place"][0] + width)
+        report.check(gap >= 2 * halo - 1e-6, f"bank columns {gap:.3f} um apart between macros {west_index} and {east_index} (at least {2 * halo:.1f})")
 
     # Payload macros in the west band, pins facing east
     band_west = core[0] + float(settings["pass_channel_west"])
