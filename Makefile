@@ -46,7 +46,7 @@ export TOP RTL_FILES MACROS CALENDAR_DEPTH SDC_FUNC SDC_SHIFT SIGNOFF_DIR THREAD
 export PLATFORM_DIR SYNTH_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_DIR SYNTH_DIR
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all ci platform synth floorplan place cts route finish gds check-layout eqcheck early picture signoff clean FORCE
+.PHONY: all ci platform synth floorplan place cts route eco finish gds check-layout eqcheck early picture signoff clean FORCE
 all: place
 
 # Write the digest of the named files and words into the target, touching it only when the digest changes
@@ -78,6 +78,26 @@ $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth | $(PLATFORM_DIR)/config.mk
 	$(call run_reference,$(FLOW_DIR)/1_synth_ref.v) > $(FLOW_DIR)/logs/1_synth_ref.log 2>&1
 	python3 scripts/check_withdrawn.py $@
 	python3 scripts/check_vt_share.py $@
+
+# Synthesized cells by unit, from a separate synthesis that keeps the units apart
+# The flow goes on from the flat netlist, so this one serves only the size table.
+UNITS_DIR := $(FLOW_DIR)/units
+SIZE_TABLE ?= runs/size_by_unit.rst
+
+.PHONY: synth-units
+synth-units: $(SIZE_TABLE)
+
+$(STAMP_DIR)/synth_units: $(STAMP_DIR)/platform FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
+
+$(UNITS_DIR)/1_synth.v: $(STAMP_DIR)/synth_units | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(UNITS_DIR)/logs
+	UNIT_MODULES="$$(python3 scripts/size_by_unit.py --rtl rtl/$(TOP).sv --modules)" SYNTH_DIR=$(UNITS_DIR) \
+		$(call run_unit_synthesis,$(UNITS_DIR)) 2>&1 | tee $(UNITS_DIR)/logs/1_synth.log
+
+$(SIZE_TABLE): $(UNITS_DIR)/1_synth.v $(FLOW_DIR)/1_synth.v scripts/size_by_unit.py scripts/netlist_reader.py
+	python3 scripts/size_by_unit.py --rtl rtl/$(TOP).sv --netlist $(UNITS_DIR)/1_synth.v --flat $(FLOW_DIR)/1_synth.v \
+		--lib $(SYNTH_LIBS) --depth '$(CALENDAR_DEPTH)' -o $@
 
 # Floorplan, macros, pins, taps, power grid and scan swap
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -123,11 +143,21 @@ $(STAMP_DIR)/route: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route
 	$(call run_layout,route)
 
+# Repair of the last misses on the routed layout, with incremental routing
+# ECO_TEST_SETUP_MARGIN and ECO_TEST_HOLD_MARGIN are a test knob of the stage, unset in normal runs.
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(STAMP_DIR)/eco: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_route.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/eco.tcl,$(LAYOUT_VERSION) $(ECO_TEST_SETUP_MARGIN) $(ECO_TEST_HOLD_MARGIN))
+
+$(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/eco
+	$(call run_layout,eco)
+
 # Final database, DEF and netlist
 finish: $(FLOW_DIR)/6_final.def
 
-$(STAMP_DIR)/finish: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_route.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/finish.tcl,$(LAYOUT_VERSION))
+$(STAMP_DIR)/finish: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_eco.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/finish.tcl,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/6_final.def: $(STAMP_DIR)/finish
 	$(call run_layout,finish)
@@ -140,6 +170,80 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
 		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
 		--pin-datatype 251 --drawn-datatype 0 -o $@ 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $@
+
+# Hand-off views of the final layout
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_SDC := $(FLOW_DIR)/views_undriven.sdc
+MODEL_CHECK_DIR := $(FLOW_DIR)/model_check
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins.csv .func.sdc .shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef))
+export VIEWS_DIR VIEWS_SDC MODEL_CHECK_DIR
+
+.PHONY: views model-check
+views: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	python3 scripts/check_withdrawn.py $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.v $@
+	python3 scripts/check_withdrawn.py $@
+
+$(VIEWS_DIR)/$(TOP).func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).shift.sdc: $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract with pins, obstructions and supply pins, held to the final DEF
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/abstract.tcl scripts/check_abstract.py
+	@mkdir -p $(@D)
+	$(call run_layout,abstract)
+	python3 scripts/check_abstract.py --lef $@ --def $< --top $(TOP)
+
+$(VIEWS_DIR)/$(TOP).pins.csv: $(FLOW_DIR)/6_final.def scripts/pin_order.py
+	python3 scripts/pin_order.py --def $< -o $@
+
+# Functional constraints without the input driver, which the timing models must not contain
+$(VIEWS_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -q '^set_driving_cell ' $< || { echo "views: $< has no set_driving_cell line to take out"; exit 1; }
+	{ echo '# $(TOP) functional constraints without set_driving_cell, written by make views from $<'; \
+		grep -v '^set_driving_cell ' $<; } > $@
+
+# Timing model and parasitics of one corner, each in a session of its own
+$(VIEWS_DIR)/$(TOP).%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(FLOW_DIR)/6_final.def $(VIEWS_SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_layout_corner,views,$*)
+
+# Models in a wrapper against the block's own port timing, one corner at a time
+model-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call run_layout_corner,block_ports,ss)
+	$(call run_layout_corner,model_check,ss)
+	$(call run_layout_corner,block_ports,ff)
+	$(call run_layout_corner,model_check,ff)
+
+# Supply feed points of the sign-off configuration, from the final DEF
+# The chip's straps above M9 are assumed to run east to west with each rail every 21.6 um, VDD from 5.4 um and VSS
+# from 16.2 um above the die's lower edge.
+power_sources = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --toml signoff/$(TOP).toml \
+	--pitch 21.6 --net VDD 5.4 --net VSS 16.2
+
+.PHONY: power-sources cell-count
+power-sources: $(FLOW_DIR)/6_final.def
+	$(power_sources)
+
+# Cells of the final layout by kind
+cell-count: $(FLOW_DIR)/6_final.def
+	python3 scripts/count_cells.py --def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/1_synth.v
 
 # Layout targets held by the project's own script
 check-layout: $(FLOW_DIR)/3_place.odb
@@ -188,6 +292,19 @@ scan-sim: $(SCAN_DIR)/cells.v
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --models $(SCAN_MODELS) --bench tb/scan_shift_tb.sv \
 		--work $(SCAN_DIR) $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK)) --simulator '$(call run_scan_sim,{files})'
 
+# Control outputs known after reset, in a four-state simulation of a netlist with the scan shift's cell models
+# RESET_CHECK_ARGS=+skip_reset runs it without the resets, which must fail.
+RESET_CHECK_ARGS ?=
+RESET_NETLIST_DIR := $(FLOW_DIR)/reset_check
+
+.PHONY: reset-check-netlist
+reset-check-netlist: $(SCAN_DIR)/cells.v
+	@mkdir -p $(RESET_NETLIST_DIR)
+	test -s $(NETLIST)
+	printf '%s\n' $(SCAN_MODELS) $(NETLIST) tb/reset_unknown_tb.sv > $(RESET_NETLIST_DIR)/files.f
+	timeout 1800 $(call run_reset_check_netlist,$(RESET_NETLIST_DIR)/files.f,$(RESET_CHECK_ARGS)) | tee $(RESET_NETLIST_DIR)/run.log
+	grep -q '^RESET CHECK PASS' $(RESET_NETLIST_DIR)/run.log
+
 # Layout pictures of the placed and the final block
 picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_FILE=$(abspath $(FLOW_DIR))/placed.png \
@@ -197,13 +314,18 @@ picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.def
 
 # Whole sign-off run on the final layout, then the project's own checks of the same build
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
-signoff: $(FLOW_DIR)/6_final.gds
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from a run that passes.
+SIGNOFF_ARGS ?=
+
+signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	$(power_sources) --check || status=1; \
+	signoff run -j $(THREADS) -D flow=$(FLOW_DIR) signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-check || status=1; \
+	$(MAKE) reset-check-netlist NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
