@@ -251,8 +251,11 @@ check-layout: $(FLOW_DIR)/3_place.odb
 		--placed $(FLOW_DIR)/3_place.def --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Last netlist of the flow against the RTL
+# EQ_NETLIST names another netlist of the same build, such as the final one.
+EQ_NETLIST ?= $(FLOW_DIR)/3_place.v
+
 eqcheck: $(FLOW_DIR)/3_place.odb
-	$(call run_equivalence,$(FLOW_DIR)/3_place.v)
+	$(call run_equivalence,$(EQ_NETLIST))
 
 # Constraints and taps before routing
 early: $(FLOW_DIR)/3_place.odb

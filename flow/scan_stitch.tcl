@@ -294,19 +294,27 @@ proc order_chains_by_clock {report} {
         }
 
         # Move the cells before scan_out from the old last flop to the new one
+        # Only the cells that serve scan_out alone move, so that a buffer which also drives logic keeps its input.
         set input ""
         set chain_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-        while {$chain_net ne "NULL"} {
+        set exclusive 1
+        while {$chain_net ne "NULL" && $chain_net ne $tail_net} {
             set driver [$chain_net getFirstOutput]
             if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} break
-            set input [[$driver getInst] findITerm A]
-            set chain_net [$input getNet]
+            if {$exclusive} {
+                set input [[$driver getInst] findITerm A]
+            }
+            set chain_net [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$chain_net getITerms]] > 2 || [llength [$chain_net getBTerms]]} {
+                set exclusive 0
+            }
         }
         if {$input eq "" || $chain_net ne $tail_net} {
             error "scan: scan_out\[$index\] is not reached from the last flop of its chain through buffers"
         }
         $input disconnect
         $input connect $net
+
         puts $channel "chain $index [llength $ordered] groups [dict size $groups] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
     }
     close $channel
