@@ -305,33 +305,37 @@ crossbar and the engine and load-return pins sit in the east band. The pass-thro
 south to north in its own channel west of the centre, so its wires never compete with the
 crossbar's in the east band.
 
-.. list-table:: Sizes at ``CALENDAR_DEPTH`` = 48 (run R1-48)
+.. list-table:: Sizes at ``CALENDAR_DEPTH`` = 48 (run S2)
    :header-rows: 1
 
    * - item
      - size
      - derivation
    * - standard cells
-     - 9,918 um2
+     - 9,854 um2
      - synthesized cells, each flop at the size of its scan twin
    * - macros
      - 6,554 um2
      - 8 x 16.72 x 42.00 um plus 4 x 8.36 x 28.00 um
-   * - core
-     - 218.75 x 146.07 um
-     - cells, macros and about 5,000 taps over the starting utilization of 52%, at 1.5:1;
-       541 rows of 0.27 um and 4,051 sites of 0.054 um
    * - die
-     - 223.07 x 150.39 um
-     - core plus a 2.16 um margin on each side (eight rows)
+     - 223.992 x 149.310 um, 1.5:1
+     - the die takes the aspect, because it is the outline that the chip receives
+   * - core
+     - 219.672 x 144.990 um
+     - cells, macros and about 5,000 taps over the starting utilization of 52%; 537 rows of
+       0.27 um and 4,068 sites of 0.054 um, with the die width at 1.5 times the die height
+   * - core margin
+     - 2.16 um
+     - eight rows on each side
    * - tile bank pair
      - 40.5 um wide
      - two macros of 16.72 um around a 7 um channel that holds their address, enable and
        output flops; the left macro is mirrored so that both pin edges face the channel
    * - east band
-     - 81 um
-     - two bank pairs side by side, flush with the core's east edge; banks 0 and 1 at the north
-       edge, 2 and 3 at the south, with the crossbar channel of about 62 um between the rows
+     - 83 um
+     - two bank pairs side by side, 2 um apart (two halos, so that the macros' M4 obstructions
+       keep the router's spacing), flush with the core's east edge; banks 0 and 1 at the north
+       edge, 2 and 3 at the south, with the crossbar channel of about 61 um between the rows
    * - payload column
      - 8.36 um wide, 15 um from the core's west edge
      - four macros, lane 0 to the north, mirrored so their pins face east; the 15 um leaves
@@ -344,18 +348,149 @@ crossbar's in the east band.
 Cells keep a 1 um halo from every macro. The pass-through fences are the only regions, and the
 scheduling logic may use the rest of the channel's rows.
 
-Pins. The west edge carries 411 pins (rename, clocks, resets, scan, AHB-Lite) and the east edge
-649 (engine lane 0, then load return, then engine lane 1, so that the load pins lie level with
+Pins. The west edge carries 410 pins (AHB-Lite, clocks, resets, scan, rename) and the east edge
+655 (engine lane 0, then load return, then engine lane 1, so that the load pins lie level with
 the crossbar channel), each spread evenly over the edge on M4 and M6 in turn. The pass-through
 pins stand on the south and north edges directly opposite, bit for bit.
 
 Power grid. M1 and M2 carry the rails. M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps
-(0.544 um, 10.8 um) form the lower mesh, and M8 and M9 straps (1.6 um wide, 10.8 um pitch) carry
-the block's supply pins. The via cut pitches between M6 and M7 and between M8 and M9 are set
-wider than the generator's default to keep the kit's via spacing rules. Signals route on M2 to
-M7 (M1 holds only cell pins and rails).
+(0.544 um, 10.8 um) form the lower mesh. M7 straps (0.544 um, the widest that the rules allow)
+lie under the M9 straps at the same pitch, so that every M6 strap reaches M8 and M9 through a
+strap and no via stack lands a wide pad on M7. M8 and M9 straps (1.6 um wide, a ``VDD`` and a
+``VSS`` strap every 10.8 um) carry the block's supply pins. Each memory has M5 straps of its own
+at a 2.16 um pitch, joined to every M4 supply bar of the memory below and to the M6 straps above,
+because the core's M5 straps cross a payload memory only once or twice a net. No M7 strap crosses
+the pass-through channel, whose vertical wires take half of its M7 tracks. The M6 straps cross the
+channel and reach M7 on both sides. The via cut pitches above M5 are wider than the generator's
+default to keep the kit's via spacing rules. Signals route on M2 to M7 (M1 holds only cell pins
+and rails).
+
+Supply feed. The block's IR figures rest on the chip's grid feeding each M9 strap where it
+crosses a chip strap of its own net, with the chip straps running east to west and each rail
+every 21.6 um (``VDD`` from 5.4 um and ``VSS`` from 16.2 um above the die's lower edge). This is
+the block's requirement on the chip's grid: a feed at least as dense. The figures are estimates,
+because the memories' power is that of their Liberty files and the specification's figures, not
+of their layouts.
 
 Clocking and scan. Each domain has one clock port on the west edge. Flops are swapped to their
 scan twins after the floorplan and stitched into 15 chains of ``core_clk`` (about 1,000 flops
-each) and one chain of ``fabric_clk`` (214 flops), in order of location, after the first global
-placement. No chain ends on a synchronizer's first stage.
+each) and one chain of ``fabric_clk`` (214 flops), by location, after the first global placement.
+Once the trees are built, each chain is ordered again by clock arrival, the latest clocked group
+of flops first, so that no shift path launches after it captures. No chain ends on a
+synchronizer's first stage. The memories' clock pins are taken off the clock nets before the tree
+is built, and each memory then gets a buffer of its own, fed from the input of the clock gate of
+the registers that write it, so that the memory captures ahead of them and its 50 ps input hold
+is met by the clock. The input registers of the rename link and the pass-through are asked 60 ps
+ahead of the tree and those of the load return 30 ps, because an input's minimum delay counts
+from the mean clock arrival and the 5% derates on two clock paths that share only the root cost
+about a tenth of the latency.
+
+Size
+----
+
+The specification estimated about 48,000 instances. At ``CALENDAR_DEPTH`` = 48 the block
+synthesizes to 56,453 standard cells and 12 macros, and the layout places 68,855 cells besides
+the macros (run S2). The estimate stays as the first estimate, and the block is larger at every
+depth that the specification allows: run R1 synthesized 57,285 cells at depth 48, 63,894 at 64
+and 76,222 at 96, so the calendar is 48 rows deep. The estimate counted the storage of the ready
+window, the calendar and the arrival predictor, but not their search logic, the window's 32 x 32
+wait matrix and age order and the calendar search that finds the booked readers of a FILL's row
+for both lanes. Both belong to the dispatch rule, so the excess is a miss of the estimate and no
+logic is cut.
+
+.. list-table:: Synthesized cells by unit (record "Synthesized cells by unit", ``make synth-units``)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - macros
+   * - ``u_ready_window``
+     - 18,254
+     - 2,908
+     -
+   * - ``u_slot_calendar``
+     - 17,079
+     - 3,241
+     -
+   * - ``u_landing_buffer``
+     - 6,294
+     - 4,135
+     -
+   * - ``u_arrival_predictor``
+     - 5,653
+     - 854
+     -
+   * - ``u_operand_crossbar``
+     - 2,887
+     - 1,302
+     -
+   * - ``u_intake``
+     - 2,183
+     - 562
+     -
+   * - ``u_passthrough``
+     - 2,176
+     - 1,088
+     -
+   * - ``u_tile_regfile``
+     - 1,166
+     - 552
+     - 8
+   * - ``u_accumulator_table``
+     - 565
+     - 60
+     -
+   * - ``u_ahb_registers``
+     - 451
+     - 109
+     -
+   * - ``u_issue_control``
+     - 422
+     - 73
+     -
+   * - ``u_status_crossing``
+     - 292
+     - 141
+     -
+   * - ``u_config_crossing``
+     - 155
+     - 73
+     -
+   * - ``u_payload_queue``
+     - 84
+     - 42
+     - 4
+   * - top level
+     - 114
+     - 3
+     -
+   * - total
+     - 57,775
+     - 15,143
+     - 12
+
+Kept apart, the units come to 2.3% more cells than the flat netlist that the layout uses, because
+the flat synthesis optimizes across the unit borders. Both hold the same registers.
+
+.. list-table:: Cells of the final layout by kind (run S2, ``make cell-count``)
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - synthesized cells kept, 15,143 of them swapped to their scan twins
+     - 55,155
+   * - hold buffers
+     - 2,683
+   * - port buffers
+     - 2,096
+   * - clock tree buffers, 12 of them one per memory
+     - 2,473
+   * - repair buffers and inverters (setup, slew and capacitance)
+     - 5,301
+   * - gates remapped by setup repair
+     - 887
+   * - tie cells
+     - 260
+   * - placed cells without macros, taps, decoupling and filler cells
+     - 68,855

@@ -3,9 +3,12 @@ Runs
 
 Each row is one run of the flow. Slack is at the SS corner in functional mode, with 5% derates
 and the 35 ps setup uncertainty, from placement-based parasitics and ideal clocks until the clock
-tree exists. Area is the core area. Instances are placed cells and macros without taps. P0 and
-P1 are development placements: P0 ran on the first full RTL before it was committed, and P1 on
-the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired.
+tree exists, and from extracted wires once routed. Hold is at FF where the row says so. Area is
+the core area. Instances are the placed logic cells, without macros, taps, decoupling and filler
+cells. P0 and P1 are development placements: P0 ran on the first full RTL before it was committed,
+and P1 on the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired. Rows
+P3, P5, A1 and S2 are sign-off runs, whose slack is sign-off's own. Rows C1 to C4 ran on the way to
+commit 6fd7750, each with the changes that its row names added to the one before.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +167,149 @@ the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired.
      - 0 (router)
      - 31,831
      - not kept
+   * - E1
+     - R3 layout, ECO stage
+     - 48
+     - ECO passed through, finish
+     - +41.9
+     - 0
+     - +5.6 (FF)
+     - not rerouted
+     - 2 (between macros)
+     - 31,831
+     - 73,201
+   * - E2
+     - R3 layout, ECO stage with test margins
+     - 48
+     - ECO repair and incremental route, finish
+     - +51.8
+     - 0
+     - +8.3 (FF)
+     - not reported
+     - 2 (between macros)
+     - 31,831
+     - 73,986
+   * - C1
+     - before 6fd7750
+     - 48
+     - detailed routing; die 1.5:1, M7 straps, column gap, port buffers at placement, input registers 25 ps ahead, memories one stage up
+     - +30.2
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 (router)
+     - 31,850
+     - 73,446
+   * - C2
+     - before 6fd7750
+     - 48
+     - detailed routing; chains ordered by clock arrival, memories fed at their writers' clock gate, input registers 40 ps ahead
+     - +37.9
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 (router)
+     - 31,850
+     - 70,089
+   * - C3
+     - before 6fd7750
+     - 48
+     - GDS; M5 straps over the memories
+     - +27.9
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 (router)
+     - 31,850
+     - 70,279
+   * - C4
+     - before 6fd7750
+     - 48
+     - global routing; rename and pass-through registers 60 ps ahead, load return 30 ps
+     - +34.3 (tree)
+     - 0
+     - +6.8 (FF, tree)
+     - 1 track on M7 in the pass-through channel, stopped
+     - not routed
+     - 31,850
+     - 67,552 (tree)
+   * - C5
+     - 6fd7750
+     - 48
+     - GDS; no M7 straps over the pass-through channel
+     - +37.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (router)
+     - 31,850
+     - 68,945
+   * - P3
+     - 6fd7750 (C3 layout)
+     - 48
+     - partial sign-off: slack, electrical, routing, DRC, grid, macros
+     - +36.8 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - no M7.W.2; stock classes only
+     - 31,850
+     - 70,279
+   * - P5
+     - 6fd7750 (C5 layout)
+     - 48
+     - partial sign-off: slack, clocks, routing, DRC, IR
+     - +48.1 (sign-off)
+     - 0
+     - +6.5 (FF, sign-off)
+     - 0
+     - see the record
+     - 31,850
+     - 68,945
+   * - C6
+     - e25c1c9
+     - 48
+     - GDS; only the buffers that serve scan_out alone move when the chains are ordered (C5's netlist failed the equivalence check)
+     - +44.1
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (router)
+     - 31,850
+     - 68,855
+   * - A1
+     - 7cab999 (R3 layout)
+     - 48
+     - sdc, constrained, exceptions and clocks alone, 2 hours
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 31,831
+     - 73,201
+   * - V2
+     - e25c1c9 (S2 build)
+     - 48
+     - views and model check; model check fails by 2.1 ps of hold at the load return inputs
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not judged
+     - 31,850
+     - 68,855
+   * - S2
+     - e25c1c9
+     - 48
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +56.7 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,855
 
 Records
 -------
@@ -176,3 +322,10 @@ Records
    routing
    signoff_first
    column_gap
+   eco_stage
+   views_model
+   outline
+   power_grid
+   hold_buffers
+   timing_audit
+   signoff_closing

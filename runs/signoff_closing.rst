@@ -1,0 +1,93 @@
+S2: the closing run
+===================
+
+Run S2 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit e25c1c9 with an empty
+``build/``. It synthesized the RTL of commit dbab8ab unchanged, built the layout through every
+stage (the ECO stage found nothing to repair and saved the routed layout unchanged), wrote the
+GDS and the views, ran the whole sign-off command at ``-j 4`` and then the project's own checks.
+It took 117 minutes, of which the timing audit of the two SS sessions took about 85, and ended::
+
+    SIGNOFF PASS tile_prescheduler: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` had nothing to compare in that clone's folder, ``antenna`` has no rules in the kit,
+``frozen``, ``levels`` and ``faults`` have nothing configured, and ``record`` wrote
+``runs/signoff.csv`` instead of comparing. The release run S3 judged the same build again with
+the release bars, from a checkout in which ``lock`` compares the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, gatesim, coverage, mutants
+     - pass; sustained rate 2.000 micro-ops a cycle, operand latency 5 cycles; lines 99.75%,
+       branches 99.63%; mutants 96.7% and 95%
+   * - design, structure, crossings, equiv, rtl, size
+     - pass; 56,453 synthesized cells, 15,143 registers, 100 crossings
+   * - placement, macros, grid, routing, lvs, corners, parasitics, rebuilt
+     - pass; 68,855 placed cells, utilization 56.0%, no router violation, the committed abstract
+       and pin order equal to the fresh build
+   * - slack
+     - pass; ``func`` setup +56.7 ps at SS, hold +5.6 ps at FF and +19.8 ps at SS; ``shift``
+       setup +957.5 ps at SS
+   * - clocks
+     - pass; skew 86.2 ps over all registers, port registers at most 52.8 ps from the mean (limit
+       58.8 ps), largest clock slew 37.2 ps
+   * - sdc, constrained, exceptions
+     - pass; 10 exceptions covering 400 endpoints of 65,302
+   * - electrical
+     - pass
+   * - power, ir
+     - pass; 103.5 mW on the workload at TT, 82.7 mW of it in the memories; drop 2.91% (20.4 mV)
+       on ``VDD`` and 2.79% (19.5 mV) on ``VSS``, both at ``u_payload_queue.u_sram_0``
+   * - drc
+     - pass; no marker outside the rules that stock blocks break too
+   * - goals
+     - pass; die 223.992 x 149.310 um, 33,444.2 um2, aspect 1.5002
+
+The project's own checks after the sign-off command all passed: no ``fakeram_256x128`` in the
+synthesized and final netlists, the DEF or the GDS; 0% SLVT; the supply feed points equal to the
+layout's; no unknown control output after reset in the RTL and in the final netlist; all 16
+chains shift in the final netlist; and 94 of 94 layout checks on the final DEF.
+
+Compared with S1
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S1
+     - S2
+   * - setup at SS, ``func``
+     - +57.2 ps
+     - +56.7 ps
+   * - hold at FF
+     - +5.2 ps
+     - +5.6 ps
+   * - IR drop, ``VDD`` and ``VSS``
+     - 3.11%, 2.97%
+     - 2.91%, 2.79%
+   * - M7.W.2 markers
+     - 128
+     - 0
+   * - timing audit
+     - past its time-out
+     - pass
+   * - placed cells, hold buffers among them
+     - 73,201, 7,387
+     - 68,855, 2,683
+   * - die
+     - 222.642 x 150.120 um, 1.483:1
+     - 223.992 x 149.310 um, 1.500:1
+
+Weaknesses
+----------
+
+The run passes with little room in three places. The ``VDD`` drop is 0.6 mV under its limit, at
+the north payload memory. The port registers stand up to 52.8 ps from the mean against a limit
+of 58.8 ps, because the input registers are asked 60 ps ahead of the tree. FF hold is +5.6 ps, as
+S1's was, and chip-level timing has been 4 to 6 ps worse than a block alone on this kit. The
+model check (run V2) fails by 2.1 ps at the load return inputs, so a chip that times the block by
+its models must keep that margin there. The report folder of S2 was emptied by the release run,
+which used the same build folder; the figures above were read from its report before that.
