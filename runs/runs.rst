@@ -7,7 +7,7 @@ tree exists, and from extracted wires once routed. Hold is at FF where the row s
 the core area. Instances are the placed logic cells, without macros, taps, decoupling and filler
 cells. P0 and P1 are development placements: P0 ran on the first full RTL before it was committed,
 and P1 on the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired. Rows
-P3, P5, A1 and S2 are sign-off runs, whose slack is sign-off's own. Rows C1 to C4 ran on the way to
+P3, P5, A1, S2 and S3 are sign-off runs, whose slack is sign-off's own. Rows C1 to C4 ran on the way to
 commit 6fd7750, each with the changes that its row names added to the one before.
 
 .. list-table::
@@ -303,6 +303,17 @@ commit 6fd7750, each with the changes that its row names added to the one before
      - e25c1c9
      - 48
      - make signoff from a clean checkout, SIGNOFF PASS
+     - +56.7 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,855
+   * - S3
+     - 63fe8cc (S2 build)
+     - 48
+     - signoff run --release, SIGNOFF PASS, release 1.0
      - +56.7 (sign-off)
      - 0
      - +5.6 (FF, sign-off)

@@ -11,8 +11,22 @@ It took 117 minutes, of which the timing audit of the two SS sessions took about
 
 ``lock`` had nothing to compare in that clone's folder, ``antenna`` has no rules in the kit,
 ``frozen``, ``levels`` and ``faults`` have nothing configured, and ``record`` wrote
-``runs/signoff.csv`` instead of comparing. The release run S3 judged the same build again with
-the release bars, from a checkout in which ``lock`` compares the limits.
+``runs/signoff.csv`` instead of comparing.
+
+Release
+-------
+
+Run S3 judged the same build again with the release bars, ``signoff run
+signoff/tile_prescheduler.toml --release -j 4``, on a checkout of commit 63fe8cc, which adds the
+record of S2's figures, with ``build/`` linked to S2's build folder. In that checkout ``lock``
+compares the project's limits with the locked ones, and ``record`` compares the figures with the
+record. It took 103 minutes and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tile_prescheduler: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit 63fe8cc is release 1.0 (tag ``v1.0``).
 
 .. list-table::
    :header-rows: 1
