@@ -128,8 +128,11 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 LATE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/checks.tcl $(LAYOUT_HOOKS)
 
+# The clock tree stage also orders the scan chains and reports the hold misses, from scripts of their own.
+CTS_SCRIPTS := flow/cts.tcl flow/scan_stitch.tcl flow/hold_causes.tcl flow/port_timing.tcl
+
 $(STAMP_DIR)/cts: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/3_place.def $(SDC_FUNC) $(LATE_SCRIPTS) flow/cts.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(FLOW_DIR)/3_place.def $(SDC_FUNC) $(LATE_SCRIPTS) $(CTS_SCRIPTS),$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts
 	$(call run_layout,cts)

@@ -1,16 +1,7 @@
 # Hold misses by endpoint and cause
 
-# Interface of a port, from its name
-proc port_interface {name} {
-    regsub {\[\d+\]$} $name {} base
-    foreach {pattern interface} {rename_* rename load_* load engine_* engine pass_in_* pass_in pass_out_* pass_out
-        ahb_* ahb scan_* scan *_rst_n reset} {
-        if {[string match $pattern $base]} {
-            return $interface
-        }
-    }
-    return other
-}
+# Name ports by interface as the port timing report does
+source [file join [file dirname [info script]] port_timing.tcl]
 
 # Unit of an instance, from the first level of its name
 proc instance_unit {name} {
@@ -27,7 +18,7 @@ proc report_hold_causes {file corner margin skew_bound} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$margin * 1e-12}]]
+        -slack_max $margin]
     set by_end {}
     set by_cause {}
     set rows {}
