@@ -37,7 +37,7 @@ Cause
 -----
 
 The hold misses that R4 left (898 endpoints at FF, read from its clock tree database with
-``flow/hold_causes.tcl``) were not where the gap took room. 545 of them ended on scan inputs:
+``flow/hold_causes.tcl`` in run H2) were not where the gap took room. 545 of them ended on scan inputs:
 shift paths between neighbours of a chain, stitched by location before the tree existed, that
 sat on leaf nets up to 50 ps apart, in the centre (landing buffer, ready window, slot calendar)
 and in the east band between the bank pairs. The other 332 were inputs: pass-through bits at the

@@ -2,19 +2,24 @@ C1 to C5: hold buffers by endpoint and cause
 =============================================
 
 Run R3 placed 7,387 hold buffers, a tenth of its cells. The clock tree stage now writes the hold
-misses at FF below the 5 ps margin before the first repair, after setup repair and after hold
-repair (``reports/4_cts_hold_causes_*.txt``, written by ``flow/hold_causes.tcl``). Each endpoint
+misses at FF before the first repair, after setup repair and after hold repair
+(``reports/4_cts_hold_causes_*.txt``, written by ``flow/hold_causes.tcl``). In runs R3 (H0) to C6
+the script passed its 5 ps margin to the timer in seconds where the timer takes picoseconds, so
+the counts below are of endpoints with negative hold slack, and the slack wanted is what each
+needed to reach +5 ps. From commit 27e9015 on it counts every endpoint below the margin. On the
+tree of C6, rebuilt with that script (run C7, the same database byte for byte), 931 endpoints are
+below 5 ps (903 at ports, 28 shift paths), against the 756 below 0 ps in the table. Each endpoint
 is filed by what it serves (an input or output port by interface, a memory pin, a register by
 unit, a crossing) and by cause: a port budget where the path starts or ends at a port, memory
 hold at a memory pin, clock skew where the capture clock arrives more than 10 ps after the launch
 clock, and a short path otherwise. The figures below are from placement parasitics with the tree
 built, at FF unless noted. R3's breakdown came from its own placement, taken through the clock
-tree stage of that time up to its first repair.
+tree stage of that time up to its first repair (run H0).
 
 Causes
 ------
 
-.. list-table:: Hold misses at FF after the tree is built, endpoints and the slack wanted in all
+.. list-table:: Negative hold slack at FF after the tree is built, endpoints and the slack wanted in all
    :header-rows: 1
 
    * - run
@@ -60,7 +65,7 @@ now orders each chain after the tree is built (``order_chains_by_clock`` in
 ``flow/scan_stitch.tcl``): the flops of a chain keep their chain, are grouped by leaf clock net,
 and the groups run from the latest clocked to the earliest, so that each shift path launches no
 earlier than it captures. On R3's routed layout the same step left 2 hold misses and took out
-2,772 hold buffers that served only shift paths. The chains' wire grows by the jumps between
+2,772 hold buffers that served only shift paths (run H1). The chains' wire grows by the jumps between
 groups, and routing still found no overflow. The first version of the step also moved the input
 of the first buffer behind a chain's old last flop to its new last flop, and where placement had
 made that buffer drive logic too, the logic took the wrong flop's value. Sign-off's equivalence

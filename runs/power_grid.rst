@@ -30,11 +30,12 @@ both sides, and the grid check passes.
 Where the drop arose
 --------------------
 
-The voltage table of S1's IR check, read for this record, gives the drop at
+S1's report folder no longer exists, so run I1 ran the power and IR checks alone on the same
+layout (R3) and gave the same 3.11%. Its voltage table, read for this record, gives the drop at
 every cell and macro supply pin. The cells near each payload memory dropped 3 to 4 mV on average
 and at most 7 to 11 mV, while the payload memories' own pins dropped 18 to 22 mV:
 
-.. list-table:: VDD drop at S1, memory pins against the cells within 12 um
+.. list-table:: VDD drop of run I1 (S1's layout), memory pins against the cells within 12 um
    :header-rows: 1
 
    * - memory
@@ -65,8 +66,8 @@ memory and eight over a tile bank.
 What sign-off charges to the memories
 -------------------------------------
 
-S1's power report gave 82.7 mW to the twelve memories. The power check's table of instances shows where it
-comes from. Each memory gets the internal power of its
+S1's power report gave 82.7 mW to the twelve memories, and so did I1's. I1's table of instances
+shows where it comes from. Each memory gets the internal power of its
 Liberty view at the workload's activity, which is about 2.30 mW for a ``fakeram_256x64`` and
 4.57 mW for a ``fakeregfile_64x64``, with 0.13 mW of leakage and a little switching power, and the
 figure of ``power.macro_mw`` in the locked limits (4 mW and 3 mW, the specification's memory

@@ -7,7 +7,8 @@ tree exists, and from extracted wires once routed. Hold is at FF where the row s
 the core area. Instances are the placed logic cells, without macros, taps, decoupling and filler
 cells. P0 and P1 are development placements: P0 ran on the first full RTL before it was committed,
 and P1 on the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired. Rows
-P3, P5, A1, S2 and S3 are sign-off runs, whose slack is sign-off's own. Rows C1 to C4 ran on the way to
+P2, P3, P5, A1, S2a, S2, S3 and W1 are sign-off runs, whose slack is sign-off's own; I1 ran
+sign-off's power and IR checks alone, and H0 to H2 are analysis sessions of the layout tool. Rows C1 to C4 ran on the way to
 commit 6fd7750, each with the changes that its row names added to the one before.
 
 .. list-table::
@@ -258,12 +259,12 @@ commit 6fd7750, each with the changes that its row names added to the one before
    * - P5
      - 6fd7750 (C5 layout)
      - 48
-     - partial sign-off: slack, clocks, routing, DRC, IR
+     - partial sign-off, stopped once S2a started: slack, routing and DRC pass; IR and clocks not reached
      - +48.1 (sign-off)
      - 0
      - +6.5 (FF, sign-off)
      - 0
-     - see the record
+     - no M7.W.2; stock classes only
      - 31,850
      - 68,945
    * - C6
@@ -321,6 +322,116 @@ commit 6fd7750, each with the changes that its row names added to the one before
      - 0 outside the stock rules
      - 31,850
      - 68,855
+   * - I1
+     - 11750a8 (R3 layout)
+     - 48
+     - power and IR checks alone, to read where S1's drop arose
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not judged
+     - 31,831
+     - 73,201
+   * - H0
+     - 11750a8 (R3 placement)
+     - 48
+     - clock tree stage of R3 up to its first repair, hold misses by cause
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 31,831
+     - not recorded
+   * - H1
+     - 11750a8 (R3 routed layout)
+     - 48
+     - chains ordered by clock arrival on R3's routed database: 2 hold misses left, 2,772 hold buffers idle
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not routed again
+     - 31,831
+     - 73,201
+   * - H2
+     - R4 layout
+     - 48
+     - hold misses of R4's clock tree database by cause and place
+     - -44.1 (hold, SS)
+     - not judged
+     - -35.3 (FF)
+     - not routed again
+     - not routed again
+     - 31,831
+     - not recorded
+   * - V1
+     - 11750a8 (R3 layout)
+     - 48
+     - views and model check on R3, both pass
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not judged
+     - 31,831
+     - 73,201
+   * - P2
+     - 6fd7750 (C2 layout)
+     - 48
+     - partial sign-off, stopped for P3 after size, placement and grid passed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 31,850
+     - 70,089
+   * - S2a
+     - 96cfc4d (C5 layout, clean checkout)
+     - 48
+     - first closing attempt, stopped: equiv found 1,003 registers and 2 memory inputs that differ
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 31,850
+     - 68,945
+   * - W1
+     - 11750a8 (R3 layout)
+     - 48
+     - whole sign-off run of the R3 build started by mistake beside the others, stopped after 30 minutes, nothing judged
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 31,831
+     - 73,201
+   * - CI1
+     - e25c1c9
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 11 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - C7
+     - 27e9015 (C6 placement)
+     - 48
+     - clock tree stage again with the corrected hold report: database byte-identical to C6's, 931 endpoints below 5 ps at the tree
+     - +38.2 (clock tree stage)
+     - 0
+     - see C6
+     - not routed
+     - not routed
+     - 31,850
+     - as C6
 
 Records
 -------

@@ -64,6 +64,20 @@ synthesized and final netlists, the DEF or the GDS; 0% SLVT; the supply feed poi
 layout's; no unknown control output after reset in the RTL and in the final netlist; all 16
 chains shift in the final netlist; and 94 of 94 layout checks on the final DEF.
 
+The first attempt
+-----------------
+
+Run S2a, the same command on a clean checkout of commit 96cfc4d (layout C5), was stopped after
+its equivalence check failed::
+
+    FAIL  equiv        4 of 6 items passed, 1407 s
+            fail registers: 1003 of 15143 registers' next states differ from the synthesised netlist: ...
+            fail macros: 2 of 1176 macro inputs differ from the synthesised netlist: u_tile_regfile.u_sram_3.u_macro/wd_in[9], u_tile_regfile.u_sram_3.u_macro/wd_in[60]
+
+Ordering the chains by clock arrival had moved a buffer that also drove logic from the old last
+flop of a chain to the new one. The equivalence checker rejected C5's final netlist and accepted
+that of C6, built after the fix (commit e25c1c9), which S2 then judged.
+
 Compared with S1
 ----------------
 
