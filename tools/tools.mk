@@ -46,5 +46,15 @@ run_reset_check_netlist = poppy sim -f $(1) --top reset_unknown_tb --seed 1 -nos
 # Four-state scan shift of a netlist with cell models and no timing
 run_scan_sim = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
+# Layout session with its log in a folder of its own, for scripts that read no stage of the block
+run_layout_in = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2)/$(1).log flow/$(1).tcl
+
 # Layout session of one corner (ss or ff), which the script reads from VIEW_CORNER
 run_layout_corner = VIEW_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/logs/$(1)_$(2).log flow/$(1).tcl
+
+# Layout session of one mode (func or shift) and corner, which the script reads from VIEW_MODE and VIEW_CORNER
+run_layout_mode_corner = VIEW_MODE=$(2) VIEW_CORNER=$(3) laypnr -threads $(THREADS) -no_init -no_splash -exit \
+	-log $(FLOW_DIR)/logs/$(1)_$(2)_$(3).log flow/$(1).tcl
+
+# Timing session of one sign-off corner (SS, TT or FF), which the script reads from TIMING_CORNER, logged into folder $(3)
+run_timing_corner = TIMING_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(3)/$(1)_$(2).log flow/$(1).tcl
