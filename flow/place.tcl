@@ -70,8 +70,22 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.95, $cell_area / $free_area + $place_density_margin)}]
 puts [format "place: %.1f um2 of cells in %.1f um2 of free core, target density %.3f" $cell_area $free_area $density]
 
+# Hold the input pins' nets while placing globally
+# Timing-driven placement buffers long nets, and a buffer that it put on a pin's own net stayed far from the pin and
+# kept buffer_ports from adding the port buffer there.
+set pin_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [llength [[$bterm getNet] getITerms]]} {
+        [$bterm getNet] setDoNotTouch 1
+        lappend pin_nets [$bterm getNet]
+    }
+}
+
 # Place globally
 global_placement -timing_driven -density $density
+foreach net $pin_nets {
+    $net setDoNotTouch 0
+}
 save_stage 3_gpl
 
 # Stitch the scan chains by location
@@ -97,6 +111,26 @@ foreach {pattern stage} {pass_in_* pass_stage_1 pass_out_* pass_stage_2} {
     puts "ports: $joined buffers of $pattern joined $stage"
 }
 
+# Keep each input's port buffer as its only load
+# Timing repair would otherwise put a larger buffer far from the pin in its place, or a hold buffer on the pin's own
+# net, and the chip would then see the wire and that buffer at the pin. Hold delay goes behind the port buffer.
+set port_buffers {}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer} {
+        lappend unbuffered [$bterm getName]
+        continue
+    }
+    $net setDoNotTouch 1
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+    lappend port_buffers [[lindex $loads 0] getInst]
+}
+puts "ports: [llength $port_buffers] input port buffers and their pin nets held; without a port buffer: $unbuffered"
+
 # Buffer the high-fanout nets
 # scan_en is freed for the repair so that its net gets a buffer tree, then held at 0 again as the constraints hold it.
 estimate_parasitics -placement
@@ -106,7 +140,12 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Legalize and check
+# The input port buffers are then fixed beside their pins, because setup repair after the clock tree moved some of
+# them up to 46 um into the die.
 detailed_placement
+foreach inst $port_buffers {
+    $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 check_macros
 check_supplies

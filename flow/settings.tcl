@@ -35,12 +35,15 @@ set pass_region_density 0.5
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set memory_m5_strap {width 0.12 spacing 0.96 pitch 2.16 offset 0.48}
-# M6 straps are as wide as the V6 arrays to the M7 straps need.
-set m6_strap {width 0.544 spacing 0.192 pitch 10.8 offset 0.513}
+# M6 straps are as wide as the V6 arrays to the M7 straps need. At half the M7 pitch, each memory's M5 straps reach
+# M6 every 5.4 um, which shortens the M5 and M7 runs that carried most of a payload memory's drop.
+set m6_strap {width 0.544 spacing 0.192 pitch 5.4 offset 0.513}
 # M7 straps lie under the M9 straps, one per M9 strap and at the same pitch, at the widest M7 that the deck allows, so
 # that every M6 strap reaches M8 and M9 through a strap and no via stack lands a wide pad on M7.
 set m7_strap {width 0.544 spacing 2.656 pitch 10.8 offset 2.528}
-set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.153}
+# Each M8 strap lies 1.6 um beside a chip feed of its own net (VDD feeds at 5.4 um and VSS at 16.2 um plus multiples of
+# 21.6 um from the die's lower edge), so the feed current runs only a short way along the M9 strap.
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 1.64}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set supply_pin_layers {M8 M9}
 set top_supply_layer M9
@@ -98,10 +101,14 @@ set scan_enable_fanout 64
 
 # Ports
 set port_buffer BUFx2_ASAP7_75t_R
+# Each input's port buffer stands this close to its pin, in um along x and y
+set port_buffer_reach 10
 
 # Timing repair
 set setup_margin 10
-set hold_margin 5
+# Sign-off reads the fast corner's port hold up to a picosecond lower than the repair's own timing, so the repair
+# aims 3 ps above the 5 ps that the block must keep.
+set hold_margin 8
 
 # Scan
 set scan_chains_core 15

@@ -83,7 +83,9 @@ class Def:
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
             place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             net = re.search(r"\+\s+NET\s+(\S+)", entry)
+            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
             self.pins[name] = {
+                "direction": direction.group(1) if direction else None,
                 "layer": layer.group(1) if layer else None,
                 "place": (int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu) if place else None,
                 "net": net.group(1) if net else None,
@@ -248,6 +250,38 @@ def check_layers(report, design, settings):
     report.check({"M8", "M9"} <= design.special_layers, f"supply straps on {sorted(design.special_layers)}")
 
 
+def check_port_buffers(report, design, settings):
+    buffer = settings["port_buffer"]
+    reach = float(settings["port_buffer_reach"])
+    inputs = [name for name, pin in design.pins.items() if pin["direction"] == "INPUT" and pin["place"] is not None]
+    if not inputs:
+        raise Unreadable("no placed input pins")
+    misses = []
+    farthest = 0.0
+    checked = 0
+    unused = 0
+    for name in inputs:
+        plain = name.replace("\\", "")
+        if plain in CLOCK_PORTS or plain == "scan_en":
+            continue
+        loads = [member for member in design.nets.get(design.pins[name]["net"], []) if member[0] != "PIN"]
+        if not loads:
+            unused += 1
+            continue
+        checked += 1
+        if len(loads) != 1 or design.components[loads[0][0]]["master"] != buffer:
+            misses.append(f"{plain} drives {len(loads)} pins, first {loads[0][0] if loads else None}")
+            continue
+        x, y = design.pins[name]["place"]
+        cell_x, cell_y, _ = design.components[loads[0][0]]["place"]
+        distance = abs(cell_x - x) + abs(cell_y - y)
+        farthest = max(farthest, distance)
+        if distance > reach:
+            misses.append(f"{plain} buffer {distance:.1f} um from the pin")
+    report.check(not misses, f"{checked} data inputs each drive one {buffer} alone, at most {farthest:.1f} um from the pin (limit {reach:g}), {unused} unused"
+                 + (f"; {len(misses)} misses, first {misses[0]}" if misses else ""))
+
+
 def check_chains(report, design, settings):
     flops = {name for name, component in design.components.items() if component["master"].startswith("SDFH")}
     others = [name for name, component in design.components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
@@ -330,6 +364,7 @@ def main():
         check_macros(report, placed, sizes, settings, core)
         check_pins(report, placed, settings, core)
         check_layers(report, placed, settings)
+        check_port_buffers(report, placed, settings)
         check_chains(report, placed, settings)
     except (Unreadable, OSError, KeyError, ValueError, AttributeError) as error:
         report.check(False, f"cannot read the layout or settings: {type(error).__name__}: {error}")
