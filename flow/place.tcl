@@ -111,6 +111,13 @@ foreach {pattern stage} {pass_in_* pass_stage_1 pass_out_* pass_stage_2} {
     puts "ports: $joined buffers of $pattern joined $stage"
 }
 
+# Buffer scan_en by hand
+# buffer_ports leaves out inputs under case analysis, and both modes hold scan_en at 0.
+set box [[$block findBTerm scan_en] getBBox]
+set x [expr {max($core_x0, min($core_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu))}]
+set y [expr {max($core_y0, min($core_y1, ([$box yMin] + [$box yMax]) / 2.0 / $dbu))}]
+insert_buffer -buffer_cell $port_buffer -net [get_nets scan_en] -location [list $x $y] -buffer_name scan_en_port
+
 # Keep each input's port buffer as its only load
 # Timing repair would otherwise put a larger buffer far from the pin in its place, or a hold buffer on the pin's own
 # net, and the chip would then see the wire and that buffer at the pin. Hold delay goes behind the port buffer.

@@ -262,7 +262,7 @@ def check_port_buffers(report, design, settings):
     unused = 0
     for name in inputs:
         plain = name.replace("\\", "")
-        if plain in CLOCK_PORTS or plain == "scan_en":
+        if plain in CLOCK_PORTS:
             continue
         loads = [member for member in design.nets.get(design.pins[name]["net"], []) if member[0] != "PIN"]
         if not loads:
