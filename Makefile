@@ -178,13 +178,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS_SDC := $(FLOW_DIR)/views_undriven.sdc
 MODEL_CHECK_DIR := $(FLOW_DIR)/model_check
+VIEW_CHECK_DIR := $(FLOW_DIR)/view_check
 VIEW_CORNERS := ss ff
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins.csv .func.sdc .shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef))
-export VIEWS_DIR VIEWS_SDC MODEL_CHECK_DIR
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins.csv \
+	$(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef $(foreach mode,$(VIEW_MODES),.$(mode).$(corner).sdc)))
+export VIEWS_DIR VIEWS_SDC MODEL_CHECK_DIR VIEW_CHECK_DIR
 
-.PHONY: views model-check
-views: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(VIEW_FILES)
+.PHONY: views model-check edge-order
+views: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(VIEW_FILES) $(VIEW_CHECK_DIR)/edge_order.rst
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
@@ -197,22 +199,36 @@ $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
 	cp $(FLOW_DIR)/6_final.v $@
 	python3 scripts/check_withdrawn.py $@
 
-$(VIEWS_DIR)/$(TOP).func.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(TOP).shift.sdc: $(SDC_SHIFT)
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Abstract with pins, obstructions and supply pins, held to the final DEF
 $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/abstract.tcl scripts/check_abstract.py
 	@mkdir -p $(@D)
 	$(call run_layout,abstract)
 	python3 scripts/check_abstract.py --lef $@ --def $< --top $(TOP)
 
+# Trial of the abstract in a small top: two copies stacked, joined, routed and fed from a top grid
+# It reads only the abstract and the technology LEF.
+TRIAL_DIR := $(VIEWS_DIR)/abstract_trial
+export TRIAL_DIR
+
+.PHONY: abstract-trial
+abstract-trial: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(TRIAL_DIR)
+	$(call run_layout_in,abstract_trial,$(TRIAL_DIR))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TRIAL_DIR)/abstract_trial.def PICTURE_FILE=$(abspath $(TRIAL_DIR))/abstract_trial.png \
+		CELL_LEFS= MACRO_LEFS=$(abspath $<) openroad -no_init -no_splash -exit flow/picture.tcl
+
 $(VIEWS_DIR)/$(TOP).pins.csv: $(FLOW_DIR)/6_final.def scripts/pin_order.py
 	python3 scripts/pin_order.py --def $< -o $@
+
+# Edge order of the integration notes, held to the pin order of this layout
+$(VIEW_CHECK_DIR)/edge_order.rst: $(VIEWS_DIR)/$(TOP).pins.csv scripts/edge_order.py doc/edge_order.rst
+	@mkdir -p $(@D)
+	python3 scripts/edge_order.py --pins $< -o $@
+	diff -u doc/edge_order.rst $@ || { echo "views: doc/edge_order.rst is not the edge order of $<"; exit 1; }
+
+# Rewrite the edge order of the notes from the committed pin order
+edge-order:
+	python3 scripts/edge_order.py --pins views/$(TOP).pins.csv -o doc/edge_order.rst
 
 # Functional constraints without the input driver, which the timing models must not contain
 $(VIEWS_SDC): $(SDC_FUNC)
@@ -226,6 +242,19 @@ $(VIEWS_DIR)/$(TOP).%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(FLOW_DIR)/6_final.def $(
 	@mkdir -p $(@D)
 	$(call run_layout_corner,views,$*)
 
+# Constraints of one mode and corner (stem func.ss and so on) with every port budget a number
+# Each view is written from the block's own session, then read in a session of the corner's Liberty, the delivered
+# netlist and parasitics alone, where every port must carry the budgets, clocks and case analysis of the block.
+$(VIEWS_DIR)/$(TOP).%.sdc: $(FLOW_DIR)/6_final.def $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP).v \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef) flow/views_sdc.tcl flow/sdc_check.tcl \
+		scripts/compare_sdc.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call run_layout_mode_corner,views_sdc,$(basename $*),$(subst .,,$(suffix $*)))
+	$(call run_layout_mode_corner,sdc_check,$(basename $*),$(subst .,,$(suffix $*)))
+	python3 scripts/compare_sdc.py --name '$(subst ., ,$*)' --view $@ --ports $(VIEW_CHECK_DIR)/$(TOP).$*.ports \
+		--block $(VIEW_CHECK_DIR)/$(TOP).$*.block.sdc --arrivals $(VIEW_CHECK_DIR)/$(TOP).$*.arrivals \
+		--loaded $(VIEW_CHECK_DIR)/$(TOP).$*.loaded.sdc
+
 # Models in a wrapper against the block's own port timing, one corner at a time
 model-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
 	@mkdir -p $(MODEL_CHECK_DIR)
@@ -233,6 +262,44 @@ model-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib)
 	$(call run_layout_corner,model_check,ss)
 	$(call run_layout_corner,block_ports,ff)
 	$(call run_layout_corner,model_check,ff)
+
+# Release figures from a finished sign-off run of this layout
+# RELEASE_RUN names the run whose report folder SIGNOFF_REPORTS holds. The targets read the final database and the
+# views without rebuilding them, so they never start a layout stage.
+SIGNOFF_REPORTS ?= build/signoff/$(TOP)
+RELEASE_RUN ?=
+FIGURES_DIR ?= $(FLOW_DIR)/figures
+FIGURE_CORNERS := SS TT FF
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SS_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+RELEASE_FIGURES ?= runs/release_figures.rst
+PORT_LOADS ?= doc/port_loads.rst
+export SIGNOFF_REPORTS FIGURES_DIR TYPICAL_LIBS
+
+.PHONY: release-figures port-loads fresh-port-loads
+
+# Port loads by interface from the SS timing model, with the cells at the ports from the final netlist
+fresh-port-loads:
+	@for file in $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/$(TOP).ss.lib; do \
+		test -s $$file || { echo "port loads: $$file is missing"; exit 1; }; done
+	@mkdir -p $(FIGURES_DIR)/logs
+	$(call run_timing_corner,port_loads,SS,$(FIGURES_DIR)/logs)
+	python3 scripts/port_loads.py --lib $(VIEWS_DIR)/$(TOP).ss.lib --ports $(FIGURES_DIR)/port_loads.tsv \
+		-o $(FIGURES_DIR)/port_loads.rst
+
+# Rewrite the committed table from a fresh one
+port-loads: fresh-port-loads
+	cp $(FIGURES_DIR)/port_loads.rst $(PORT_LOADS)
+
+# Clock and path figures of the run, the scan_en latency at each corner, and the port table held to a fresh one
+release-figures: fresh-port-loads
+	@test -n "$(RELEASE_RUN)" || { echo "release figures: name the sign-off run with RELEASE_RUN"; exit 1; }
+	@test -s $(SIGNOFF_REPORTS)/report.json || { echo "release figures: $(SIGNOFF_REPORTS) holds no report.json"; exit 1; }
+	$(foreach corner,$(FIGURE_CORNERS),$(call run_timing_corner,scan_enable,$(corner),$(FIGURES_DIR)/logs) &&) true
+	python3 scripts/release_figures.py --reports $(SIGNOFF_REPORTS) --run $(RELEASE_RUN) --def $(FLOW_DIR)/6_final.def \
+		--corners $(FIGURE_CORNERS) --scan-enable $(foreach corner,$(FIGURE_CORNERS),$(FIGURES_DIR)/scan_enable_$(corner).tsv) \
+		-o $(RELEASE_FIGURES)
+	diff -u $(PORT_LOADS) $(FIGURES_DIR)/port_loads.rst || \
+		{ echo "release figures: $(PORT_LOADS) is not the table of this layout, run make port-loads"; exit 1; }
 
 # Supply feed points of the sign-off configuration, from the final DEF
 # The chip's straps above M9 are assumed to run east to west with each rail every 21.6 um, VDD from 5.4 um and VSS
@@ -333,6 +400,7 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) reset-check-netlist NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) model-check || status=1; \
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
 	exit $$status
