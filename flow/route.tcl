@@ -36,10 +36,22 @@ if {$setup_slack < -$route_setup_floor} {
 }
 
 # Repair on the global routes
+# scan_en is freed for the electrical repair, because both modes hold it at 0 and its tree would otherwise keep the
+# slews of placement; sign-off found its clock gates' SE pins 5 ps over the limit in a run without this. The tree is
+# then held through timing repair, which would take out buffers that no timed path needs.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+set scan_enable_buffers [lindex [buffer_tree scan_en] 0]
+foreach inst $scan_enable_buffers {
+    $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $scan_enable_buffers {
+    $inst setDoNotTouch 0
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -80,4 +92,10 @@ foreach corner {slow fast} {
 }
 report_clock_skew
 report_corners 5_route
+
+# Report the slews of the scan_en tree, which the held constant hides from the reports above
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/5_route_scan_enable_electrical.txt
+set_case_analysis 0 [get_ports scan_en]
+puts "route: scan_en freed, [llength [lindex [buffer_tree scan_en] 0]] tree buffers, electrical misses in 5_route_scan_enable_electrical.txt"
 puts "route: $route_violations routing violations, $antenna_violations antenna violations"

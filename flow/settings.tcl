@@ -64,6 +64,9 @@ set route_congestion_iterations 100
 set route_iterations 64
 # Global routing stops the flow when setup misses by more than the repair on global routes is asked to close.
 set route_setup_floor 40
+# The electrical repair on the global routes keeps slews this many percent under their limits, for the change from
+# global to detailed routes.
+set route_slew_margin 10
 # Each threshold flavour in the rows needs decoupling and filler cells of its own implant.
 set decap_cells {}
 set filler_cells {}
