@@ -393,7 +393,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
 	$(power_sources) --check || status=1; \
-	signoff run -j $(THREADS) -D flow=$(FLOW_DIR) signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
