@@ -117,3 +117,109 @@ memory straps finer than 2.16 um.
 
 Not checked: the deck ran on a sample of the die's windows (69 of 345 in P3), as sign-off draws
 them. Current density is not judged, because the kit gives no limits.
+
+L1: room for 96 copies
+----------------------
+
+Release 1.0 left ``VDD`` 0.6 mV under its limit, too little for a chip that powers 96 copies.
+``scripts/ir_path.py`` follows the strongest current from the worst instance to a feed point
+through sign-off's own current file (``ir/NET.current.csv``), and charges each step its current
+times the resistance of its wire (sign-off's sheet resistance over the strap's width from the DEF)
+or its via array (sign-off's resistance of a cut over the array's cuts). Its sum is an estimate,
+because the strongest branch is not the whole current. On S3's report folder (the layout of
+release 1.0) it gave, at the north payload memory::
+
+    ir path: VDD drop 19.79 mV at u_payload_queue.u_sram_0.u_macro (21.364, 126.432); starting from node ('M5', 20.904, 126.432)
+    ir path: reached the feed point at ('M9', 28.96, 113.4) in 27 steps
+    ir path: M6             6.01 mV
+    ir path: M5             5.75 mV
+    ir path: M4             3.52 mV
+    ir path: M7             3.18 mV
+    ir path: M9             1.55 mV
+    ir path: V4 (M4-M5)     1.19 mV
+
+The same current file shows how the memory's current left it. It reached M6 at only two crossings
+of each net (one M6 strap pair every 10.8 um over a 28 um memory) and M7 at one, where 2.9 mA ran
+through each M6-to-M7 via array. Each memory M5 strap carried its share along up to 5.4 um to an
+M6 crossing, and the M7 strap carried 1.8 mA over 4.3 um to an M8 strap. The ``VDD`` M8 straps
+lay 4.1 um from the ``VDD`` feeds, while the ``VSS`` M8 straps lay 0.9 um from theirs, which is why
+``VDD`` dropped more than ``VSS``.
+
+Two changes followed, with the same feed points and memory power:
+
+- M6 straps every 5.4 um instead of 10.8 um, so that each memory's M5 straps reach M6 twice as
+  often and the M7 straps take current from M6 every 5.4 um. M6 routing lost a further 12% of
+  its tracks, and global routing still ended with no overflow.
+- The M8 straps moved so that each lies 1.6 um beside a feed of its own net (``VDD`` at 7.0 um
+  and ``VSS`` at 3.8 um plus multiples of 10.8 um), where the feeds lie at 5.4 um and 16.2 um plus
+  multiples of 21.6 um.
+
+Run L1 (the grid change alone, flow to the final layout, then ``signoff run --only power,ir`` with
+its own output folder) gave::
+
+    PASS  ir           2 of 2 items passed, 995 s
+    VDD  Worstcase IR drop: 9.49e-03 V   Percentage drop  : 1.36 %
+    VSS  Worstcase IR drop: 1.32e-02 V   Percentage drop  : 1.88 %
+
+and along the strongest path::
+
+    ir path: VDD drop 9.31 mV at u_payload_queue.u_sram_2.u_macro (21.364, 57.264); starting from node ('M5', 20.904, 57.264)
+    ir path: M9             2.76 mV
+    ir path: M7             1.54 mV
+    ir path: M6             1.33 mV
+    ir path: V5 (M5-M6)     0.38 mV
+    ir path: VSS drop 13.16 mV at u_payload_queue.u_sram_3.u_macro (21.364, 22.656); starting from node ('M4', 21.364, 22.656)
+    ir path: M9             5.16 mV
+    ir path: M6             3.52 mV
+    ir path: M5             1.49 mV
+    ir path: V4 (M4-M5)     1.16 mV
+
+.. list-table:: Drop at the worst instance, by layer along the strongest path, in mV (estimates)
+   :header-rows: 1
+
+   * - layer
+     - ``VDD``, release 1.0 (S3 reports)
+     - ``VDD``, L1
+     - ``VSS``, L1
+   * - M4 (memory pin bars)
+     - 3.52
+     - not on the path
+     - 1.11
+   * - M5
+     - 5.75
+     - not on the path
+     - 1.49
+   * - M6
+     - 6.01
+     - 1.33
+     - 3.52
+   * - M7
+     - 3.18
+     - 1.54
+     - 0.42
+   * - M8
+     - 0.05
+     - 0.00
+     - 0.00
+   * - M9
+     - 1.55
+     - 2.76
+     - 5.16
+   * - vias
+     - 1.66
+     - 0.56
+     - 1.83
+   * - sum along the path
+     - 21.73
+     - 6.19
+     - 13.54
+   * - drop at the instance
+     - 19.79 (``u_sram_0``)
+     - 9.31 (``u_sram_2``)
+     - 13.16 (``u_sram_3``)
+
+The estimate along one path is within 2 to 3 mV of the solver's drop, so it shows where the
+drop lies, not its exact split. The worst place moved from the north payload memory to the middle
+and south ones. ``VSS`` now drops more than ``VDD``, mostly along the M9 strap from its M8 strap to
+the feed. L1 left the release 1.0 port buffers in place; the closing run of release 1.1 has both
+changes, and its figures are in runs/signoff_closing.rst.

@@ -7,9 +7,10 @@ tree exists, and from extracted wires once routed. Hold is at FF where the row s
 the core area. Instances are the placed logic cells, without macros, taps, decoupling and filler
 cells. P0 and P1 are development placements: P0 ran on the first full RTL before it was committed,
 and P1 on the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired. Rows
-P2, P3, P5, A1, S2a, S2, S3 and W1 are sign-off runs, whose slack is sign-off's own; I1 ran
-sign-off's power and IR checks alone, and H0 to H2 are analysis sessions of the layout tool. Rows C1 to C4 ran on the way to
-commit 6fd7750, each with the changes that its row names added to the one before.
+P2, P3, P5, A1, S2a, S2, S3, S4a, S4, W1 and W2 are sign-off runs, whose slack is sign-off's own; I1
+and L1 ran sign-off's power and IR checks alone, L4 its slack check alone, and H0 to H2 are analysis sessions of the layout tool. Rows C1 to C4 ran on the way to
+commit 6fd7750, and L1 to L6 on the way to release 1.1, each with the changes that its row names
+added to the one before. T0 to F1 are runs of the hand-off views and the bench.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +433,182 @@ commit 6fd7750, each with the changes that its row names added to the one before
      - not routed
      - 31,850
      - as C6
+   * - L1
+     - eb63682 and the grid change of 7e0cff1
+     - 48
+     - final layout with M6 straps every 5.4 um and M8 straps beside the feeds, then sign-off's power and IR checks alone: VDD 1.36%, VSS 1.88%
+     - +60.2 (route)
+     - 0
+     - +10.5 (FF, route)
+     - 0
+     - 0 router violations
+     - 31,850
+     - 69,315
+   * - L2
+     - 7e0cff1 without the fixing of port buffers
+     - 48
+     - final layout, input pin nets held through placement; 80 port buffers moved up to 46.5 um by repair
+     - +33.1 (route)
+     - 0
+     - +5.0 (FF, route)
+     - 0
+     - 0 router violations
+     - 31,850
+     - 68,477
+   * - L3
+     - 7e0cff1 with hold repair at 5 ps
+     - 48
+     - final layout, port buffers fixed beside their pins
+     - +31.0 (route)
+     - 0
+     - +5.0 (FF, route)
+     - 0
+     - 0 router violations
+     - 31,850
+     - 68,632
+   * - L4
+     - 7e0cff1
+     - 48
+     - final layout with hold repair at 8 ps, views and model check (pass at both corners); sign-off's slack check alone: setup +47.7, hold +8.9 at FF
+     - +47.7 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 31,850
+     - 69,034
+   * - L5
+     - f57daa9
+     - 48
+     - final layout with the scan_en port buffer; views, model check, abstract trial and port loads pass; source of the committed views
+     - +32.3 (final, flow)
+     - 0
+     - +9.2 (FF, final, flow)
+     - 0
+     - 0 router violations
+     - 31,850
+     - 68,845
+   * - W2
+     - 0f6fc9d (L5 build)
+     - 48
+     - whole sign-off run started by a dry run of make signoff, whose recipe line holds a sub-make and so runs; stopped within two minutes, nothing judged
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 31,850
+     - 68,845
+   * - T0
+     - S2 layout, abstract of release 1.0
+     - 48
+     - abstract trial: router clean, but no clock pins and the crossing nets routed around the copies, FAIL as it must
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router violations
+     - not judged
+     - not judged
+   * - T1
+     - S2 layout, then L5
+     - 48
+     - abstract trial with the new abstract: 0 violations, 140 and 147 feeds a copy, nets routed over both copies, PASS
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router violations
+     - not judged
+     - not judged
+   * - V3
+     - S2 layout
+     - 48
+     - stand-alone constraint views written, loaded alone and compared: 2,153 of 2,153 ports with the block's delays in all four files
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not judged
+     - 31,850
+     - 68,855
+   * - D1
+     - S2 layout
+     - 48
+     - block against the SS model with and without derates: the model's input checks hold the derates, its delays don't
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not judged
+     - 31,850
+     - 68,855
+   * - B1
+     - cb75fa6
+     - 48
+     - bench with the exact load_ready edge: 11 runs pass; fails as it must when the second edge is expected
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+     - not judged
+   * - F1
+     - S2 layout, S3 reports
+     - 48
+     - make release-figures on release 1.0: clock, path and scan_en figures and the port table; fails on a missing report
+     - +56.7 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - not routed again
+     - not judged
+     - 31,850
+     - 68,855
+   * - CI2
+     - fde1ef7
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in about 10 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - S4a
+     - fde1ef7 (clean checkout)
+     - 48
+     - first closing attempt of release 1.1, stopped after 40 minutes: electrical failed on 9 scan_en SE pins at 325 ps against 320 ps; slack, power, IR (VDD 1.36%), routing, lvs, equiv, bench and coverage had passed
+     - +46.2 (sign-off)
+     - 0
+     - +9.2 (FF, sign-off)
+     - 0
+     - not reached
+     - 31,850
+     - 68,845
+   * - L6
+     - 1245951
+     - 48
+     - final layout with the scan_en tree repaired on the global routes; views, model check, abstract trial and port loads pass; source of the committed views
+     - +36.0 (final, flow)
+     - 0
+     - +8.3 (FF, final, flow)
+     - 0
+     - 0 router violations
+     - 31,850
+     - 68,755
+   * - S4
+     - 12457a8 (clean checkout)
+     - 48
+     - make signoff --record, SIGNOFF PASS with the locked limits compared, own checks and model check pass; release 1.1
+     - +48.3 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,755
 
 Records
 -------
@@ -451,3 +628,6 @@ Records
    hold_buffers
    timing_audit
    signoff_closing
+   port_buffers
+   abstract_trial
+   release_figures

@@ -26,7 +26,7 @@ record. It took 103 minutes and ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS tile_prescheduler: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Commit 63fe8cc is release 1.0 (tag ``v1.0``).
+Release 1.0 is commit 63fe8cc.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,87 @@ Weaknesses
 The run passes with little room in three places. The ``VDD`` drop is 0.6 mV under its limit, at
 the north payload memory. The port registers stand up to 52.8 ps from the mean against a limit
 of 58.8 ps, because the input registers are asked 60 ps ahead of the tree. FF hold is +5.6 ps, as
-S1's was, and chip-level timing has been 4 to 6 ps worse than a block alone on this kit. The
+S1's was. The
 model check (run V2) fails by 2.1 ps at the load return inputs, so a chip that times the block by
 its models must keep that margin there. The report folder of S2 was emptied by the release run,
 which used the same build folder; the figures above were read from its report before that.
+
+Release 1.1
+-----------
+
+Release 1.1 corrects the hand-off of release 1.0 (runs/port_buffers.rst, runs/power_grid.rst,
+runs/abstract_trial.rst). The RTL is unchanged.
+
+The first closing attempt, S4a (``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+fde1ef7), was stopped after 40 minutes when sign-off's electrical check failed at SS in both
+modes::
+
+    FAIL  electrical   11 of 13 items passed, 1887 s
+        fail slew/func/SS: 9 pins over; worst u_slot_calendar.g_row[20].g_lane[0].u_lane_gate.u_cell/SE 0.3254 ns (at most 0.32), ...
+
+The nine pins are ``SE`` pins of clock gates at the ends of the ``scan_en`` tree, driven by a
+``BUFx3`` with 32 loads along the slot calendar's rows. Both modes hold ``scan_en`` at 0, so the
+flow's timer gave the tree no slew after placement, and its buffering stayed as placement had
+built it, while the clock tree and hold repair moved its loads. Release 1.0's tree had passed at
+223 ps (run F1). The routing stage now frees ``scan_en`` for the electrical repair on the global
+routes, with slews kept 10% under their limits, and holds the tree through the timing repair that
+follows. A timing session of the final layout with ``scan_en`` freed, on the flow's extracted
+wires, found 66 slew misses in S4a's layout (up to 340 ps at the same pin, on wires more
+pessimistic than sign-off's) and none in run L6, where that pin has 192 ps. Before it was stopped,
+S4a had passed slack (setup +46.2 ps at SS, hold +9.2 ps at FF), power, IR (``VDD`` 1.36%),
+routing, lvs, equiv, bench and coverage.
+
+Run S4 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 12457a8 with an empty
+``build/``, in a folder where ``lock`` compares the locked limits. It rebuilt every stage, ran the
+whole sign-off command and the project's own checks, and took about 3 hours, the timing audit most
+of it. It ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 1133 s
+    PASS  ir           2 of 2 items passed, 1732 s
+    SIGNOFF PASS tile_prescheduler: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    model check: ss model at most 1.0 ps above the block at every port group
+    model check: ff model at most 1.0 ps above the block at every port group
+
+The reset checks, the scan shift of all 16 chains, the SLVT share (0%), the layout check (95 of 95,
+every input with one port buffer) and the feed points passed too. ``runs/signoff.csv`` holds S4's
+figures, and ``make release-figures RELEASE_RUN=S4`` wrote runs/release_figures.rst from its
+reports.
+
+.. list-table:: Release 1.0 (S2) against release 1.1 (S4)
+   :header-rows: 1
+
+   * - figure
+     - S2
+     - S4
+   * - setup at SS, ``func``
+     - +56.7 ps
+     - +48.3 ps
+   * - hold at FF, ``func``
+     - +5.6 ps
+     - +8.3 ps
+   * - ``VDD`` drop
+     - 2.91% (20.4 mV)
+     - 1.36% (9.5 mV)
+   * - ``VSS`` drop
+     - 2.79% (19.5 mV)
+     - 1.89% (13.2 mV)
+   * - port registers from the mean
+     - 52.8 ps
+     - 52.6 ps
+   * - ``core_clk`` insertion at SS
+     - 315.4 ps
+     - 365.4 ps
+   * - placed cells
+     - 68,855
+     - 68,755
+   * - power at TT
+     - 103.5 mW
+     - 104.1 mW
+   * - model check
+     - fails by 2.1 ps (V2)
+     - passes
+
+Not run: the release run (``signoff run --release`` on a copy of S4's build), because S4 took
+about 3 hours and the session ended first. S4's own run compared the locked limits, but not the
+figures against a record or the release bars.
