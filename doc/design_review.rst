@@ -143,3 +143,76 @@ Second review
      - high
      - All 544 bits of both stages load in every cycle; the block gives no bit a meaning.
      - pass-through check in every run, with control bit 0 high and low
+
+Hand-off review of release 1.0
+------------------------------
+
+The hand-off of release 1.0 (views, integration notes, interface, constraints and run records)
+was read as core integration reads it before placing 96 copies. Each finding is closed in release
+1.1 by the change and the run or check named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HR-1
+     - The models show 2.1 ps more hold slack than the block at the 134 load return inputs, at SS
+       and FF, because those pins carry up to 16 fF of wire and repair buffer.
+     - high
+     - The pin nets are held through placement, each input gets one ``BUFx2`` port buffer fixed
+       beside its pin, and hold delay goes behind it. The notes give each interface's input load
+       and output drive.
+     - ``make model-check`` inside ``make signoff`` (runs L4, S4 and S5); the layout check's port
+       buffer item; runs/port_buffers.rst
+   * - HR-2
+     - ``VDD`` drops 2.91% against 3%, most of it between the mesh and the north payload memory.
+     - high
+     - M6 straps every 5.4 um, and the M8 straps 1.6 um beside the chip feeds of their net, with
+       the same feed points and memory power. The notes name the feed layer (M9) and the
+       placement rule.
+     - sign-off IR of runs L1, S4, S5 and S6, drop by layer in runs/power_grid.rst
+   * - HR-3
+     - The notes offer MY, but mirrored the pass-through pins sit off the M7 tracks.
+     - medium
+     - R0 only, in the notes and in the abstract, which has no ``SYMMETRY``.
+     - the abstract check's orientation item; ``make abstract-trial`` (runs T1 and T2)
+   * - HR-4
+     - Clock insertion delays, the FF hold endpoint and a statement on chip-level hold rest on no
+       run record, and S2's report folder is gone.
+     - high
+     - ``make release-figures`` copies the release run's clock figures, ``scan_en`` latency and
+       worst paths into a record; the unsupported statement is dropped.
+     - runs/release_figures.rst (release run S6)
+   * - HR-5
+     - The notes give the east edge order reversed against the pin order file.
+     - medium
+     - The edge order text is generated from the pin order file.
+     - ``make views`` compares doc/edge_order.rst with the fresh pin order
+   * - HR-6
+     - The delivered SDC sources the sign-off command's helper and does not load in a chip's
+       timing.
+     - medium
+     - Constraint views per mode and corner with every budget a number.
+     - ``make views`` loads each in a plain timing session and compares every port (run V3)
+   * - HR-7
+     - The abstract obstructs M1 to M9 over the whole die, pins and the gaps between the M8 and
+       M9 straps included, and its clock pins are ``USE SIGNAL``.
+     - medium
+     - Open bands at the signal pins, M8 and M9 obstructed only on the block's metal, clock pins
+       ``USE CLOCK``.
+     - the abstract check (seen failing on an abstract that obstructs all of M9);
+       ``make abstract-trial`` (runs T0, T1 and T2)
+   * - HR-8
+     - ``load_ready`` is described two ways, the notes call the models free of derates while the
+       constraints keep them, ``scan_out`` differs between RTL and netlist, and the README names
+       a tag that a clone does not hold.
+     - low
+     - ``load_ready`` rises at the third edge that samples ``core_rst_n`` high, in both documents;
+       the models' input checks hold the derates and their delays don't (run D1); the notes say
+       that ``scan_out`` is stitched at layout; releases are named by commit.
+     - bench ``+test=core_reset`` checks the edge (run B1); run D1

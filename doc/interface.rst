@@ -60,7 +60,7 @@ Ports
      - 16
      -
      - west
-     - scan chain outputs; 0 in the RTL
+     - scan chain outputs. The RTL ties them to 0, and the chains are stitched at layout.
    * - ``rename_valid``
      - in
      - 2
@@ -102,7 +102,8 @@ Ports
      - 1
      - core
      - east
-     - high whenever the core is out of reset
+     - falls at the first edge that samples ``core_rst_n`` low and rises at the third rising
+       edge that samples it high
    * - ``load_release_valid``
      - out
      - 1

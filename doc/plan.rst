@@ -217,7 +217,8 @@ Landing buffer
 The landing buffer holds one 128-bit entry per tag. Load data is written to its tag's entry when
 it arrives, whether or not the FILL has reached intake. A landing on a full entry is dropped, and
 the duplicate counter and sticky bit record it. The load unit must not reuse a tag before the
-block releases it, and ``load_ready`` is low only while the core is in reset.
+block releases it, and ``load_ready`` is low from the first edge that samples the core reset until
+the third rising edge that samples ``core_rst_n`` high.
 
 Intake credits
 ~~~~~~~~~~~~~~
