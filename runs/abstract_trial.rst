@@ -117,11 +117,16 @@ modelled.
 On the layout of release 1.1
 ----------------------------
 
-The committed abstract was built again from run L5, whose port buffers and M8 straps differ from
-S2's, and ``make abstract-trial`` passed on it in the same way. The picture above is of that run::
+The committed abstract was built again from run L6, whose port buffers and M8 straps differ from
+S2's, and ``make abstract-trial`` passed on it in the same way. The closing runs S4 and S5 rebuilt
+the same abstract (sign-off's ``rebuilt`` check compares it with the committed one). Run T2 is
+``make abstract-trial`` on the build of S5; it passed, wrote the same picture as the one above, and
+ended::
 
     trial: u_lower VDD: 20 M9 straps with 140 feeds from the top grid, 13 M8 straps
     trial: u_lower VSS: 21 M9 straps with 147 feeds from the top grid, 14 M8 straps
+    trial: u_upper VDD: 20 M9 straps with 140 feeds from the top grid, 13 M8 straps
+    trial: u_upper VSS: 21 M9 straps with 147 feeds from the top grid, 14 M8 straps
     trial: 0 violations after detailed routing
     trial: over_lower runs 224.0 um on M8 and M9 over the 224.0 um of u_lower
     trial: over_upper runs 224.2 um on M8 and M9 over the 224.0 um of u_upper

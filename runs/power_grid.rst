@@ -218,8 +218,31 @@ and along the strongest path::
      - 9.31 (``u_sram_2``)
      - 13.16 (``u_sram_3``)
 
-The estimate along one path is within 2 to 3 mV of the solver's drop, so it shows where the
+The estimate along one path is within 0.4 to 3.1 mV of the solver's drop, so it shows where the
 drop lies, not its exact split. The worst place moved from the north payload memory to the middle
 and south ones. ``VSS`` now drops more than ``VDD``, mostly along the M9 strap from its M8 strap to
 the feed. L1 left the release 1.0 port buffers in place; the closing run of release 1.1 has both
 changes, and its figures are in runs/signoff_closing.rst.
+
+On the layout of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing runs S4 and S5 and the release run S6 have both changes and the port buffers of
+release 1.1. Sign-off gave ``VDD`` 1.36% (9.5 mV, ``u_payload_queue.u_sram_2``) and ``VSS`` 1.89%
+(13.2 mV, ``u_payload_queue.u_sram_3``). ``scripts/ir_path.py`` on S5's report folder, with the
+memories' M4 pin bars at their LEF width (``--pin-width M4=0.096``, which gives L1's M4 figure
+again), gave the same split as L1 within 0.03 mV a layer::
+
+    ir path: VDD drop 9.31 mV at u_payload_queue.u_sram_2.u_macro (21.364, 57.264); starting from node ('M5', 20.904, 57.264)
+    ir path: M9             2.77 mV
+    ir path: M7             1.54 mV
+    ir path: M6             1.33 mV
+    ir path: V5 (M5-M6)     0.38 mV
+    ir path: V6 (M6-M7)     0.16 mV
+    ir path: VSS drop 13.20 mV at u_payload_queue.u_sram_3.u_macro (21.364, 22.656); starting from node ('M4', 21.364, 22.656)
+    ir path: M9             5.19 mV
+    ir path: M6             3.52 mV
+    ir path: M5             1.49 mV
+    ir path: V4 (M4-M5)     1.17 mV
+    ir path: M4             1.11 mV
+

@@ -7,10 +7,12 @@ tree exists, and from extracted wires once routed. Hold is at FF where the row s
 the core area. Instances are the placed logic cells, without macros, taps, decoupling and filler
 cells. P0 and P1 are development placements: P0 ran on the first full RTL before it was committed,
 and P1 on the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired. Rows
-P2, P3, P5, A1, S2a, S2, S3, S4a, S4, W1 and W2 are sign-off runs, whose slack is sign-off's own; I1
+P2, P3, P5, A1, S2a, S2, S3, S4a, S4, S5, S6, W1 and W2 are sign-off runs, whose slack is sign-off's own; I1
 and L1 ran sign-off's power and IR checks alone, L4 its slack check alone, and H0 to H2 are analysis sessions of the layout tool. Rows C1 to C4 ran on the way to
 commit 6fd7750, and L1 to L6 on the way to release 1.1, each with the changes that its row names
-added to the one before. T0 to F1 are runs of the hand-off views and the bench.
+added to the one before. T0 to F1 and T2 are runs of the hand-off views and the bench. K1 to K5 took two commits
+through the clock tree stage with one change each, in scratch checkouts, to find why release 1.1's
+clock tree is longer; their slack is the flow's own after the stage's repair.
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +611,94 @@ added to the one before. T0 to F1 are runs of the hand-off views and the bench.
      - 0 outside the stock rules
      - 31,850
      - 68,755
+   * - S5
+     - edd4e02 (clean checkout)
+     - 48
+     - make signoff --record on a replaced machine, SIGNOFF PASS with the locked limits compared, own checks and model check pass; the same final DEF as S4 byte for byte, 63 minutes
+     - +48.3 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,755
+   * - T2
+     - edd4e02, build of S5
+     - 48
+     - make abstract-trial on the abstract of S5: PASS, 0 router violations, every supply pin connected
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations
+     - 31,850
+     - 68,755
+   * - K1
+     - 63fe8cc
+     - 48
+     - clock tree stage of release 1.0; core_clk tree 277.1 to 355.3 ps, depth 5 to 8 (runs/clock_insertion.rst)
+     - +38.2 (flow)
+     - 0
+     - +6.8 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K2
+     - 63fe8cc, M6 straps at 5.4 um
+     - 48
+     - clock tree stage; the same tree as K1
+     - +36.9 (flow)
+     - 0
+     - +6.8 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K3
+     - 12457a8, M6 straps at 10.8 um
+     - 48
+     - clock tree stage; the same tree as S5 (323.0 to 391.5 ps, depth 7 to 9)
+     - +36.0 (flow)
+     - 0
+     - +8.4 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K4
+     - 12457a8, input pins' nets not held in global placement
+     - 48
+     - clock tree stage; tree 280.1 to 354.1 ps, depth 5 to 8; 15 inputs without a port buffer
+     - +34.3 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K5
+     - 12457a8, port buffers neither held nor fixed
+     - 48
+     - clock tree stage; tree 306.2 to 377.6 ps, depth 6 to 9
+     - +39.4 (flow)
+     - 0
+     - +8.9 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - S6
+     - 8f99596, build of S5 copied
+     - 48
+     - signoff run --release, SIGNOFF PASS (30 passed) with the locked limits and the record compared; release 1.1
+     - +48.3 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,755
 
 Records
 -------
@@ -631,3 +721,4 @@ Records
    port_buffers
    abstract_trial
    release_figures
+   clock_insertion

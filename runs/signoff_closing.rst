@@ -196,6 +196,38 @@ reports.
      - fails by 2.1 ps (V2)
      - passes
 
-Not run: the release run (``signoff run --release`` on a copy of S4's build), because S4 took
-about 3 hours and the session ended first. S4's own run compared the locked limits, but not the
-figures against a record or the release bars.
+Run S5 is the same command on a fresh clone of commit edd4e02, which changes only the job count
+of the whole sign-off run from 4 to 8, on a replaced machine with an empty ``build/``. It rebuilt
+every stage to the same final DEF as S4, byte for byte (SHA-256 ``6a9f1ac0c8917e36...``), and ended
+SIGNOFF PASS with the same 16 figures in ``runs/signoff.csv``. The model check, the reset checks,
+the scan shift of all 16 chains, the SLVT share, the layout check (95 of 95) and the feed points
+passed. It took 63 minutes: 3 minutes to the GDS, 58 in sign-off, where the single-threaded audit
+of the ``func`` SS constraints took most of the time::
+
+    PASS  exceptions   3 of 3 items passed, 3507 s
+    PASS  sdc          23 of 23 items passed, 3510 s
+    SIGNOFF PASS tile_prescheduler: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    model check: ss model at most 1.0 ps above the block at every port group
+    model check: ff model at most 1.0 ps above the block at every port group
+
+Release 1.1
+~~~~~~~~~~~
+
+Run S6 judged S5's layout again with the release bars, ``signoff run
+signoff/tile_prescheduler.toml --release -j 8``, on a fresh clone of commit 8f99596, which adds
+the record of S4's figures (the same as S5's), with ``build/`` linked to a copy of S5's build folder
+of its own. In that checkout ``lock`` compares the project's limits with the locked ones, and
+``record`` compares the figures with the record. It ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    PASS  sdc          23 of 23 items passed, 3870 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tile_prescheduler: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 65 minutes. ``record`` compared its figures with S4's in ``runs/signoff.csv``, and its
+figures line gives the same values as S5's (setup +48.3 ps at SS, hold +8.3 ps at FF, power
+104.1 mW, ``VSS`` drop 1.89%).
+
+Release 1.1 is commit 8f99596. ``make release-figures RELEASE_RUN=S6`` wrote
+runs/release_figures.rst from S6's reports.
