@@ -699,6 +699,17 @@ clock tree is longer; their slack is the flow's own after the stage's repair.
      - 0 outside the stock rules
      - 31,850
      - 68,755
+   * - CI3
+     - 4ac3a02
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in about 7 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
