@@ -21,6 +21,7 @@ RULES = [
     ("hold buffers", "hold*", r"^hold\d+$", BUFFERS),
     ("port buffers", "input*", r"^input\d+$", BUFFERS),
     ("port buffers", "output*", r"^output\d+$", BUFFERS),
+    ("port buffers", "scan_en_port* (the scan enable's, named at placement)", r"^scan_en_port\d*$", BUFFERS),
     ("clock tree buffers and inverters", "clkbuf_* (tree)", r"^clk(buf|inv)_(?!memory_)", f"{BUFFERS}|{INVERTERS}"),
     ("clock tree buffers and inverters", "clkbuf_memory_* (one per macro)", r"^clkbuf_memory_", BUFFERS),
     ("repair buffers and inverters", "rebuffer*", r"^rebuffer\d+$", f"{BUFFERS}|{INVERTERS}"),
