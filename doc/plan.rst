@@ -390,14 +390,14 @@ Size
 ----
 
 The specification estimated about 48,000 instances. At ``CALENDAR_DEPTH`` = 48 the block
-synthesizes to 56,453 standard cells and 12 macros, and the layout places 68,855 cells besides
-the macros (run S2). The estimate stays as the first estimate, and the block is larger at every
-depth that the specification allows: run R1 synthesized 57,285 cells at depth 48, 63,894 at 64
-and 76,222 at 96, so the calendar is 48 rows deep. The estimate counted the storage of the ready
-window, the calendar and the arrival predictor, but not their search logic, the window's 32 x 32
-wait matrix and age order and the calendar search that finds the booked readers of a FILL's row
-for both lanes. Both belong to the dispatch rule, so the excess is a miss of the estimate and no
-logic is cut.
+synthesizes to 56,453 standard cells and 12 macros, and the layout of release 1.1 places 68,755
+cells besides the macros (run S5; release 1.0 placed 68,855 in run S2). The estimate stays as the
+first estimate, and the block is larger at every depth that the specification allows: run R1
+synthesized 57,285 cells at depth 48, 63,894 at 64 and 76,222 at 96, so the calendar is 48 rows
+deep. The estimate counted the storage of the ready window, the calendar and the arrival predictor,
+but not their search logic, the window's 32 x 32 wait matrix and age order and the calendar search
+that finds the booked readers of a FILL's row for both lanes. Both belong to the dispatch rule, so
+the excess is a miss of the estimate and no logic is cut.
 
 .. list-table:: Synthesized cells by unit (record "Synthesized cells by unit", ``make synth-units``)
    :header-rows: 1
@@ -474,24 +474,24 @@ logic is cut.
 Kept apart, the units come to 2.3% more cells than the flat netlist that the layout uses, because
 the flat synthesis optimizes across the unit borders. Both hold the same registers.
 
-.. list-table:: Cells of the final layout by kind (run S2, ``make cell-count``)
+.. list-table:: Cells of the final layout by kind (run S5, ``make cell-count``)
    :header-rows: 1
 
    * - kind
      - cells
    * - synthesized cells kept, 15,143 of them swapped to their scan twins
-     - 55,155
+     - 54,333
    * - hold buffers
-     - 2,683
-   * - port buffers
-     - 2,096
-   * - clock tree buffers, 12 of them one per memory
-     - 2,473
+     - 2,617
+   * - port buffers, one at each input and output pin besides the clocks
+     - 2,112
+   * - clock tree buffers and inverters, 12 of them one per memory
+     - 2,800
    * - repair buffers and inverters (setup, slew and capacitance)
-     - 5,301
+     - 4,902
    * - gates remapped by setup repair
-     - 887
+     - 1,731
    * - tie cells
      - 260
    * - placed cells without macros, taps, decoupling and filler cells
-     - 68,855
+     - 68,755
