@@ -732,6 +732,17 @@ clock tree is longer; their slack is the flow's own after the stage's repair.
      - not routed
      - 31,850
      - not recorded
+   * - CI6
+     - 4eb03fb
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 6.6 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
