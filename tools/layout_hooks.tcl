@@ -10,6 +10,13 @@ dict set tool_options clock_tree_synthesis {-max_skew $::clock_max_skew -max_sle
 # that no edit needed.
 dict set tool_options repair_timing_routed {-skip_cell_moves -skip_placing_again}
 
+# Repair only the hold misses on the global routes and on the routed layout
+# Without this the repair also pads every end that meets the margin narrowly, for coupling still to come. That took
+# 1,169 buffers on the global routes and 1,042 more on the routed layout to mend 48 ends (run K15), and the routed
+# layout's own repair mends what coupling takes.
+dict set tool_options repair_hold_global {-hold_missed_only}
+dict set tool_options repair_hold_routed {-skip_cell_moves -skip_placing_again -hold_missed_only}
+
 # Check the routed nets by their metal alone
 proc hook_check_routed {} {
     set faults [check_wiring]
