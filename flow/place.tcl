@@ -70,53 +70,169 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.95, $cell_area / $free_area + $place_density_margin)}]
 puts [format "place: %.1f um2 of cells in %.1f um2 of free core, target density %.3f" $cell_area $free_area $density]
 
-# Hold the input pins' nets while placing globally
-# Timing-driven placement buffers long nets, and a buffer that it put on a pin's own net stayed far from the pin and
-# kept buffer_ports from adding the port buffer there.
-set pin_nets {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [llength [[$bterm getNet] getITerms]]} {
-        [$bterm getNet] setDoNotTouch 1
-        lappend pin_nets [$bterm getNet]
+# Sites beside a pin, free of placed cells, macro keep-outs and fences of other cells
+# Rows are indexed by their lower left corner, each with its taken spans in database units.
+proc free_spans {} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        lappend taken [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set spans {}
+        foreach rect $taken {
+            lassign $rect x0 y0 x1 y1
+            if {$y0 < [$box yMax] && $y1 > $y} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        dict set rows [list $y [$box xMin]] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax] $spans]
+    }
+    return $rows
 }
+
+# Place a cell on the free site nearest to a point and fix it there
+# fences lists the boxes that the cell must keep out of, inside the box of its own fence if it has one.
+proc fix_near {inst x y own fences} {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_cost 0
+    foreach key [dict keys $::row_spans] {
+        set row_y [lindex $key 0]
+        lassign [dict get $::row_spans $key] row_x0 row_x1 orient site row_y1 spans
+        set dy [expr {abs(($row_y + $row_y1) / 2 - $y)}]
+        if {$best ne "" && $dy >= $best_cost} continue
+        if {$own ne ""} {
+            lassign $own fx0 fy0 fx1 fy1
+            if {$row_y < $fy0 || $row_y1 > $fy1} continue
+            set low [expr {max($row_x0, $fx0)}]
+            set high [expr {min($row_x1, $fx1)}]
+        } else {
+            set low $row_x0
+            set high $row_x1
+            foreach fence $fences {
+                lassign $fence fx0 fy0 fx1 fy1
+                if {$row_y < $fy1 && $row_y1 > $fy0} {
+                    lappend spans [list $fx0 $fx1]
+                }
+            }
+        }
+        set start [expr {$row_x0 + round(($x - $width / 2 - $row_x0) / double($site)) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            set found ""
+            foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$candidate < $low || $candidate + $width > $high} continue
+                set free 1
+                foreach span $spans {
+                    if {[lindex $span 0] < $candidate + $width && $candidate < [lindex $span 1]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set found $candidate
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set cost [expr {abs($found + $width / 2 - $x) + $dy}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best [list $found $key $orient]
+                    set best_cost $cost
+                }
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "place: no free site for [$inst getName]"
+    }
+    lassign $best found key orient
+    $inst setOrient $orient
+    $inst setLocation $found [lindex $key 0]
+    $inst setPlacementStatus FIRM
+    lassign [dict get $::row_spans $key] row_x0 row_x1 orient site row_y1 spans
+    lappend spans [list $found [expr {$found + $width}]]
+    dict set ::row_spans $key [list $row_x0 $row_x1 $orient $site $row_y1 $spans]
+    return $best_cost
+}
+
+# Fix each input's port buffer beside its pin
+# Only the pass-through's buffers join the fence of the flop stage at their edge, so that its wires stay inside.
+proc fix_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set fences {}
+    foreach stage {pass_stage_1 pass_stage_2} {
+        set box [lindex [[[$block findGroup $stage] getRegion] getBoundaries] 0]
+        dict set fences $stage [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set farthest 0
+    set fixed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} continue
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] getName] ne $::port_buffer || [$inst getPlacementStatus] eq "FIRM"} continue
+        set own ""
+        if {[string match pass_in_* [$bterm getName]]} {
+            set own [dict get $fences pass_stage_1]
+            [$block findGroup pass_stage_1] addInst $inst
+        }
+        set box [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+        set farthest [expr {max($farthest, [fix_near $inst $x $y $own [dict values $fences]])}]
+        incr fixed
+    }
+    puts [format "place: %d input port buffers fixed beside their pins, at most %.2f um away" $fixed \
+        [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Buffer the data inputs before placing
+# With each buffer fixed beside its pin, no pin net is long, so timing-driven placement has none to buffer and none
+# needs to be held. buffer_ports leaves out inputs under case analysis, and both modes hold scan_en at 0.
+set row_spans [free_spans]
+buffer_ports -inputs -buffer_cell $port_buffer
+set box [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell $port_buffer -net [get_nets scan_en] -buffer_name scan_en_port \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+fix_port_buffers
 
 # Place globally
 global_placement -timing_driven -density $density
-foreach net $pin_nets {
-    $net setDoNotTouch 0
-}
 save_stage 3_gpl
 
 # Stitch the scan chains by location
 stitch_scan_chains $reports/scan_chains.txt
 save_stage 3_scan
 
-# Buffer the data ports
-# The pass-through's buffers join the fence of the flop stage at their edge, so that its wires stay inside the fence.
+# Buffer the scan inputs, which stitching has just connected, and the outputs
+# The pass-through's output buffers join the fence of the flop stage at their edge, so that its wires stay inside.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach {pattern stage} {pass_in_* pass_stage_1 pass_out_* pass_stage_2} {
-    set group [$block findGroup $stage]
-    set joined 0
-    foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]]} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                $group addInst $inst
-                incr joined
-            }
+fix_port_buffers
+set group [$block findGroup pass_stage_2]
+set joined 0
+foreach bterm [$block getBTerms] {
+    if {![string match pass_out_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $group addInst $inst
+            incr joined
         }
     }
-    puts "ports: $joined buffers of $pattern joined $stage"
 }
-
-# Buffer scan_en by hand
-# buffer_ports leaves out inputs under case analysis, and both modes hold scan_en at 0.
-set box [[$block findBTerm scan_en] getBBox]
-set x [expr {max($core_x0, min($core_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu))}]
-set y [expr {max($core_y0, min($core_y1, ([$box yMin] + [$box yMax]) / 2.0 / $dbu))}]
-insert_buffer -buffer_cell $port_buffer -net [get_nets scan_en] -location [list $x $y] -buffer_name scan_en_port
+puts "ports: $joined buffers of pass_out_* joined pass_stage_2"
 
 # Keep each input's port buffer as its only load
 # Timing repair would otherwise put a larger buffer far from the pin in its place, or a hold buffer on the pin's own
@@ -147,12 +263,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Legalize and check
-# The input port buffers are then fixed beside their pins, because setup repair after the clock tree moved some of
-# them up to 46 um into the die.
 detailed_placement
-foreach inst $port_buffers {
-    $inst setPlacementStatus FIRM
-}
 check_placement -verbose
 check_macros
 check_supplies
