@@ -13,7 +13,6 @@ set physical_only [concat [list $tap_master] $decap_cells $filler_cells]
 # ECO_TEST_SETUP_MARGIN and ECO_TEST_HOLD_MARGIN (ps) are a test knob, unset in normal runs. They raise the repair
 # targets above the flow's margins so that a layout which already meets them still gives the stage real work.
 set eco_setup_margin $setup_margin
-set eco_hold_margin $hold_margin
 if {[info exists ::env(ECO_TEST_SETUP_MARGIN)] && $::env(ECO_TEST_SETUP_MARGIN) ne ""} {
     set eco_setup_margin $::env(ECO_TEST_SETUP_MARGIN)
     puts "eco: test knob, setup margin $eco_setup_margin ps"
@@ -216,7 +215,7 @@ global_route -start_incremental
 # Repair limits, then setup at slow, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}[options_for repair_timing_routed]
-repair_timing -hold -hold_margin $eco_hold_margin {*}[options_for repair_timing_routed]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[options_for repair_hold_routed]
 foreach inst $scan_enable_buffers {
     $inst setDoNotTouch 0
 }

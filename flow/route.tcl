@@ -48,7 +48,27 @@ foreach inst $scan_enable_buffers {
     $inst setDoNotTouch 1
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Return sized-up registers to the smallest size where setup keeps a wide margin
+# Setup repair sizes up registers that drive long wires, and every clock edge then costs them more internal power.
+set downsized 0
+set sized_up 0
+foreach cell [get_cells * -filter "ref_name =~ SDFHx*"] {
+    set master [get_property $cell ref_name]
+    if {![regsub {^SDFHx[2-9]} $master SDFHx1 smallest]} continue
+    incr sized_up
+    set name [get_full_name $cell]
+    replace_cell $cell $smallest
+    set slack [expr {min([get_property [get_pins $name/QN] slack_max], [get_property [get_pins $name/D] slack_max])}]
+    if {$slack < $register_downsize_margin} {
+        replace_cell $cell $master
+    } else {
+        incr downsized
+    }
+}
+puts "route: $downsized of $sized_up sized-up registers returned to the smallest size"
+
+repair_timing -hold -hold_margin $hold_margin {*}[options_for repair_hold_global]
 foreach inst $scan_enable_buffers {
     $inst setDoNotTouch 0
 }

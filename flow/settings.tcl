@@ -95,9 +95,11 @@ set clock_memory_buffer BUFx12_ASAP7_75t_L
 set memory_clock_lead_stages 1
 # Input port registers are asked ahead of the tree. An input's minimum delay counts from the early arrival at the
 # register nearest the mean, and its register takes the late arrival, so the 5% derates on two clock paths that share
-# only the root cost about a tenth of the latency. The load return writes the whole landing buffer, a third of the
-# registers, so it is asked less to keep the mean in place.
-set port_register_leads {{pass_in_* rename_*} -60 load_* -30}
+# only the root cost about a tenth of the latency. The pass-through's fence has no room for hold buffers, so its
+# registers are asked most. The load return is asked nothing: its 4,129 registers lie behind 32 clock gates at the
+# edge farthest from the clock pin, and asking them ahead lengthened the whole tree and moved hold misses onto the
+# landing buffer's outputs. Its inputs take their hold delay behind the port buffer, one chain for all 32 entries.
+set port_register_leads {pass_in_* -60 rename_* -30}
 # Hold misses count as clock skew where the capture clock is later than the launch clock by more than this
 set clock_max_skew_hold 10
 set scan_enable_fanout 64
@@ -112,6 +114,10 @@ set setup_margin 10
 # Sign-off reads the fast corner's port hold up to a picosecond lower than the repair's own timing, so the repair
 # aims 3 ps above the 5 ps that the block must keep.
 set hold_margin 8
+# The routed layout's repair mends only the ends that miss, so it aims 2 ps further to keep sign-off at 8 ps or more.
+set eco_hold_margin 10
+# A sized-up register returns to the smallest size where its paths keep this much setup slack on global routes
+set register_downsize_margin 45
 
 # Scan
 set scan_chains_core 15
