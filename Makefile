@@ -307,6 +307,17 @@ release-figures: fresh-port-loads
 power_sources = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --toml signoff/$(TOP).toml \
 	--pitch 21.6 --net VDD 5.4 --net VSS 16.2
 
+# Power by cell group from the power report of a finished sign-off run of this layout
+# RELEASE_RUN names the run, as for the release figures.
+POWER_SPLIT ?= runs/power_split.rst
+power_split = python3 scripts/power_split.py --reports $(SIGNOFF_REPORTS) --limits signoff/$(TOP).limits.toml \
+	--netlist $(FLOW_DIR)/6_final.v
+
+.PHONY: power-split
+power-split:
+	@test -n "$(RELEASE_RUN)" || { echo "power split: name the sign-off run with RELEASE_RUN"; exit 1; }
+	$(power_split) --run $(RELEASE_RUN) -o $(POWER_SPLIT)
+
 .PHONY: power-sources cell-count
 power-sources: $(FLOW_DIR)/6_final.def
 	$(power_sources)
@@ -394,6 +405,7 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
 	$(power_sources) --check || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p $(FIGURES_DIR) && $(power_split) --run "this build" -o $(FIGURES_DIR)/power_split.rst || status=1; \
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
