@@ -96,9 +96,10 @@ set memory_clock_lead_stages 1
 # Input port registers are asked ahead of the tree. An input's minimum delay counts from the early arrival at the
 # register nearest the mean, and its register takes the late arrival, so the 5% derates on two clock paths that share
 # only the root cost about a tenth of the latency. The pass-through's fence has no room for hold buffers, so its
-# registers are asked most. The load return is asked nothing: its 4,129 registers lie behind 32 clock gates at the
-# edge farthest from the clock pin, and asking them ahead lengthened the whole tree and moved hold misses onto the
-# landing buffer's outputs. Its inputs take their hold delay behind the port buffer, one chain for all 32 entries.
+# registers are asked most. The load return is asked nothing: 4,096 of its 4,129 registers lie behind the landing
+# buffer's 32 entry gates at the edge farthest from the clock pin, and asking them ahead lengthened the whole tree and
+# moved hold misses onto the landing buffer's outputs. Its inputs take their hold delay behind the port buffer, where
+# one buffer serves all 32 entries of a bit.
 set port_register_leads {pass_in_* -60 rename_* -30}
 # Hold misses count as clock skew where the capture clock is later than the launch clock by more than this
 set clock_max_skew_hold 10
