@@ -131,3 +131,20 @@ ended::
     trial: over_lower runs 224.0 um on M8 and M9 over the 224.0 um of u_lower
     trial: over_upper runs 224.2 um on M8 and M9 over the 224.0 um of u_upper
     trial: PASS
+
+On the layout of release 1.2
+----------------------------
+
+The new layout keeps the pin order and the die-edge pin rectangles, and its routing gives the pins
+other access shapes and the abstract other obstructions. Run T3 is ``make abstract-trial`` on the
+abstract of commit 07785bd, built from the same final DEF as run K19, and it passed::
+
+    trial: west pins closest to an obstruction: ahb_hrdata[31] (0.096 um), ahb_hrdata[29] (0.096 um)
+    trial: east pins closest to an obstruction: engine_operand[255] (0.024 um), engine_operand[160] (0.024 um)
+    trial: 0 violations after detailed routing
+    trial: over_lower runs 224.0 um on M8 and M9 over the 224.0 um of u_lower
+    trial: over_upper runs 224.2 um on M8 and M9 over the 224.0 um of u_upper
+    trial: PASS
+
+Each copy's M9 straps had the same 140 and 147 feeds as in T2. What T0 showed still holds, so the
+trial proves no more about the open bands than before. The picture above is now T3's.

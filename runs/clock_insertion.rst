@@ -1,5 +1,5 @@
-K1 to K5: where the longer core clock tree of release 1.1 comes from
-=====================================================================
+K1 to K19: where the longer core clock tree of release 1.1 comes from
+======================================================================
 
 The ``core_clk`` insertion delay at SS, as sign-off measures it, rose from 315.4 ps in release 1.0
 (run S2) to 365.4 ps in release 1.1 (runs S4 to S6), and ``fabric_clk``'s rose too. Runs K1 to K5
@@ -67,3 +67,98 @@ and the stand-alone constraints count from the measured clock arrival, so they f
 
 K1 to K5 ran in folders of their own under ``/var/cache`` and are not part of ``make signoff``;
 each change was an edit of a scratch checkout and was not committed.
+
+K6 to K19: the cause and the fix
+--------------------------------
+
+Runs K6 to K19 started from a scratch checkout of 41473fb (release 1.1's layout) with the same
+synthesis and floorplan, and took each change through the clock tree stage, some of them to GDS.
+The flow is deterministic at four threads, so a run without a change (the clock tree stage of
+41473fb) gave S5's tree exactly.
+
+.. list-table:: The tree builder's report for ``core_clk``, and the hold buffers of the clock tree stage
+   :header-rows: 1
+
+   * - run
+     - change from release 1.1
+     - latency (ps)
+     - buffers
+     - hold buffers
+   * - K6
+     - the clock ports' nets taken out of the hold during global placement
+     - 323.0 to 391.5
+     - 2,742
+     - 1,336
+   * - K7
+     - no net held; the input port buffers put in before global placement and fixed beside their pins
+     - 281.7 to 362.2
+     - 2,711
+     - 2,615
+   * - K8
+     - K7 with no register asked ahead of the tree
+     - 272.9 to 305.0
+     - 2,393
+     - 3,083
+   * - K9
+     - K7 with the pass-through and rename registers asked 60 ps ahead, the load return nothing
+     - 295.2 to 374.4
+     - 2,683
+     - 1,342
+   * - K10
+     - K7 with only the load return asked 30 ps ahead
+     - 343.7 to 391.6
+     - 2,737
+     - 2,572, hold missed by 54 ps at FF
+   * - K11
+     - K7 with only the pass-through asked 60 ps ahead
+     - 302.9 to 375.9
+     - 2,727
+     - 2,338
+   * - K12
+     - K7 with only the pass-through asked 45 ps ahead
+     - 300.8 to 361.2
+     - 2,384
+     - 1,903
+   * - K13
+     - K7 with the pass-through asked 60 ps and the rename 30 ps ahead, the load return nothing
+     - 269.0 to 347.7
+     - 2,389
+     - 975
+   * - K14
+     - the leads of K13 on release 1.1's placement, input pin nets held
+     - 323.2 to 387.1
+     - 2,655
+     - 1,536
+   * - K15 to K19
+     - K13 with the scan inputs' port buffers fixed beside their pins too (commit 621b8b8 and the leads of 9bd76df)
+     - 266.3 to 346.9
+     - 2,389
+     - 828
+
+Holding the input pins' nets changes the tree through the whole placement, not through the input
+registers. Between K2 (release 1.0's placement) and S5 the 4,096 landing buffer registers behind
+``load_*`` keep their place (mean x 173.3 and 173.5 um) and every register moves little (median
+2.2 um, 90% within 7.2 um), but the tree builder then reaches every register two levels deeper.
+The registers asked 60 ps ahead sit at depth 7 of the tree in S5 against 5 and 6 in K2, so the
+builder met the leads through a longer trunk (levels counted from the clock port, clock gates
+included). The clock ports' own nets play no part (K6). Fixing each input's port buffer beside its
+pin before global placement leaves no long pin net, so none needs to be held, and every input
+still has one BUFx2 beside its pin as its only load (K7, 997 inputs, at most 2.28 um from the
+pin). How the builder's choice of trunk follows from the small moves was not traced inside it. Its
+result is sensitive to them: K11 and K12 ask less than K13 and still build a longer tree.
+
+The leads set the rest. Without any (K8) the tree is 305 ps deep with 32 ps of skew, but hold
+repair then needs 3,083 buffers. Asking the load return 30 ps ahead (K10) costs the most: 4,096 of
+its 4,129 registers lie behind the landing buffer's 32 entry gates at the east edge, the farthest
+from the clock pin on the west edge, so every other register is delayed to let them lead. The
+early landing buffer also launches early into the registers that read it, which took about 1,300
+hold buffers of their own (K7 against K9). Its inputs need less: with no lead, their hold delay
+sits behind the port buffer, where one buffer serves all 32 entries of a bit (152 hold buffers for
+the 128 ``load_data`` bits in K19). The pass-through keeps its 60 ps lead, because its fence has no
+room for hold buffers (K10 missed hold by 54 ps at FF without it). The rename registers lie beside
+the clock pin and take 30 ps. Both changes are needed: the new leads on release 1.1's placement
+give release 1.1's tree again (K14).
+
+Runs K15 to K19 went to GDS with the same tree and changed only the stages after it; the power
+record (runs/power.rst) gives what they moved. Sign-off's own figures for the new tree are in the
+release figures.

@@ -12,7 +12,9 @@ and L1 ran sign-off's power and IR checks alone, L4 its slack check alone, and H
 commit 6fd7750, and L1 to L6 on the way to release 1.1, each with the changes that its row names
 added to the one before. T0 to F1 and T2 are runs of the hand-off views and the bench. K1 to K5 took two commits
 through the clock tree stage with one change each, in scratch checkouts, to find why release 1.1's
-clock tree is longer; their slack is the flow's own after the stage's repair.
+clock tree is longer; their slack is the flow's own after the stage's repair. K6 to K19 did the same from 41473fb
+for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
+sign-off's power or slack check run alone on their build.
 
 .. list-table::
    :header-rows: 1
@@ -743,6 +745,160 @@ clock tree is longer; their slack is the flow's own after the stage's repair.
      - not routed
      - 31,850
      - not recorded
+   * - K6
+     - 41473fb, clock ports' nets not held
+     - 48
+     - clock tree stage; the same tree as S5
+     - +37.1 (flow)
+     - 0
+     - +8.4 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K7
+     - 41473fb, port buffers fixed before global placement, no net held
+     - 48
+     - clock tree stage; tree 281.7 to 362.2 ps
+     - +39.8 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K8
+     - K7, no register leads
+     - 48
+     - clock tree stage; tree 272.9 to 305.0 ps, 3,083 hold buffers
+     - +36.8 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K9
+     - K7, pass-through and rename leads only
+     - 48
+     - clock tree stage; tree 295.2 to 374.4 ps, 1,342 hold buffers
+     - +41.9 (flow)
+     - 0
+     - +9.2 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K10
+     - K7, load return lead only
+     - 48
+     - clock tree stage; tree 343.7 to 391.6 ps, hold repair fell short
+     - +40.4 (flow)
+     - 0
+     - -54.3 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K11
+     - K7, pass-through lead of 60 ps only
+     - 48
+     - clock tree stage; tree 302.9 to 375.9 ps
+     - +36.2 (flow)
+     - 0
+     - +8.4 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K12
+     - K7, pass-through lead of 45 ps only
+     - 48
+     - clock tree stage; tree 300.8 to 361.2 ps
+     - +42.3 (flow)
+     - 0
+     - +8.2 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K13
+     - K7, pass-through 60 ps and rename 30 ps leads
+     - 48
+     - GDS; tree 269.0 to 347.7 ps; sign-off power alone 103.29 mW; scan inputs without port buffers
+     - +53.3 (flow)
+     - 0
+     - +14.2 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 68,769
+   * - K14
+     - 41473fb, leads of K13
+     - 48
+     - clock tree stage; tree 323.2 to 387.1 ps
+     - +34.5 (flow)
+     - 0
+     - +9.5 (FF, flow)
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - K15
+     - K13 with the scan inputs' port buffers fixed
+     - 48
+     - GDS; tree 266.3 to 346.9 ps; routed repair padded 1,042 hold buffers
+     - +41.1 (flow)
+     - 0
+     - +7.9 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 69,523
+   * - K16
+     - K15, the router's power recovery on the global routes
+     - 48
+     - GDS; the recovery resized one cell
+     - +40.1 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 68,526
+   * - K17
+     - K15, routed repair mends only the hold misses
+     - 48
+     - GDS; sign-off power alone 103.27 mW
+     - +41.1 (flow)
+     - 0
+     - +7.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 68,534
+   * - K18
+     - K17, repair on global routes mends only the hold misses
+     - 48
+     - GDS; sign-off power alone 103.01 mW
+     - +43.3 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 67,465
+   * - K19
+     - K18, registers downsized, routed repair aims at 10 ps (the layout of 07785bd)
+     - 48
+     - GDS; sign-off power alone 102.86 mW; sign-off slack alone passed
+     - +37.0 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 67,347
 
 Records
 -------
@@ -766,3 +922,5 @@ Records
    abstract_trial
    release_figures
    clock_insertion
+   power
+   power_split_s6

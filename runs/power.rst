@@ -1,0 +1,186 @@
+Where the power goes, and what release 1.2 recovers
+===================================================
+
+Sign-off's power check runs the bench's workload (``+test=workload``, 1,664 ns) on the final
+netlist at TT, annotates every pin with the activity of that run, and adds the specification's
+power for each memory to what the memory models give. ``scripts/power_split.py`` (``make
+power-split``) splits its instance table into cell groups by name and master, with the same rules
+as ``make cell-count``, and traces each register's clock pin back to a clock gate or a clock port.
+A register's clock pin power is part of its own internal power. The script fails unless its groups
+add up to the run's ``power_mw`` within 0.01 mW. runs/power_split_s6.rst is its output for
+release 1.1 (run S6), and runs/power_split.rst for release 1.2 (run S8).
+
+The memories draw 82.7 mW of the block's 104.1 mW in S6, 44.0 mW of that from the specification's
+figures, and their share does not change with the layout. The logic draws the other 21.37 mW.
+
+.. list-table:: Logic power by group in mW, release 1.1 (S6) and release 1.2 (K19)
+   :header-rows: 1
+
+   * - group
+     - cells, S6
+     - mW, S6
+     - cells, K19
+     - mW, K19
+     - change (mW)
+   * - clock tree buffers and inverters
+     - 2,800
+     - 4.316
+     - 2,440
+     - 3.611
+     - -0.705
+   * - clock gates
+     - 350
+     - 0.169
+     - 350
+     - 0.171
+     - +0.002
+   * - registers behind a clock gate
+     - 12,744
+     - 4.827
+     - 12,744
+     - 4.822
+     - -0.005
+   * - registers on the free clock
+     - 2,399
+     - 3.814
+     - 2,399
+     - 3.762
+     - -0.052
+   * - hold buffers
+     - 2,617
+     - 0.914
+     - 1,021
+     - 0.269
+     - -0.645
+   * - port buffers
+     - 2,112
+     - 1.525
+     - 2,112
+     - 1.513
+     - -0.012
+   * - repair buffers and inverters
+     - 4,902
+     - 2.257
+     - 5,271
+     - 2.280
+     - +0.023
+   * - combinational cells
+     - 40,831
+     - 3.549
+     - 41,010
+     - 3.682
+     - +0.133
+   * - logic
+     - 68,755
+     - 21.370
+     - 67,347
+     - 20.110
+     - -1.260
+
+The logic power falls by 5.9%, against the 5% asked. Leakage is 0.03 mW of the logic at TT, so
+the logic power is internal power (11.6 mW in S6) and switching power (9.7 mW), and the largest
+parts are the registers' clock pins, the tree and the wires.
+
+Savings by cause
+----------------
+
+Runs K13 and K15 to K19 went to GDS, and sign-off's power check alone ran on K13 and K17 to K19.
+Each row adds its change to the one above.
+
+.. list-table:: Logic power of the runs in mW
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold buffers
+     - logic
+   * - S6
+     - release 1.1
+     - 2,617
+     - 21.370
+   * - K13
+     - shorter clock tree (runs/clock_insertion.rst)
+     - 2,741
+     - 20.548
+   * - K17
+     - scan inputs' port buffers fixed too, and the routed layout's repair mends only the hold misses
+     - 2,212
+     - 20.517
+   * - K18
+     - the repair on the global routes mends only the hold misses too
+     - 1,143
+     - 20.260
+   * - K19
+     - sized-up registers returned to the smallest size, and the routed repair aims 2 ps further
+     - 1,021
+     - 20.110
+
+The tree. The new tree has 360 fewer cells and one level fewer, and its power falls by 0.705 mW,
+of which 0.64 mW is internal power of the buffers.
+
+Hold buffers. The hold repair on the global routes padded 1,169 ends that met its 8 ps margin
+narrowly, against coupling still to come, and the routed layout's repair padded 1,042 more while
+it mended 48 ends that missed (K15). Both now mend only the ends that miss, and the routed repair
+aims at 10 ps, so that sign-off still reads 8 ps or more at FF. Before the hold repair of the clock
+tree stage, its causes table lists 540 ends below the margin (5,465 ps wanted in all) against 906
+in release 1.1 (7,594 ps), because the landing buffer no longer leads and the tree is shorter.
+The hold buffers lose 0.645 mW. Part of it is not saved but moved: a padding buffer drove the wire
+to its end, and without it the driver does, so the combinational cells gain about 0.39 mW of
+switching power between K17 and K18, and the net saving is about 0.26 mW there.
+
+Register sizes. Setup repair had sized up 1,716 registers, most of them to SDFHx2. On the global
+routes, 1,579 of them go back to SDFHx1 where both their data input and their output keep 45 ps of
+setup slack, which saves 0.10 mW (K18 to K19). The pass-through's registers drew 2.8 uW each at
+SDFHx2 and 1.9 uW at SDFHx1 in K13.
+
+Not recovered
+-------------
+
+Registers on the free clock draw 3.76 mW, and 1,088 of the 2,399 are the pass-through's, 2.38 mW,
+which load every cycle by the specification. The ready window (528 registers, 0.57 mW), the slot
+calendar (336, 0.36 mW) and the intake (197, 0.21 mW) have registers with enables that the RTL
+does not put behind a clock gate. Gating them needs an RTL change, and release 1.2 keeps the RTL of
+dbab8ab, so they were left as they are. Swapping LVT cells for RVT cells was not tried, because
+the whole logic leaks 0.03 mW at TT. The router's own power recovery, run on the global routes in K16,
+resized one cell and was left out. The repair buffers (2.28 mW) and port buffers (1.51 mW) were not reduced.
+
+Cells by kind
+-------------
+
+From ``make cell-count`` on the final DEFs of S6 and K19. Every cell kept from synthesis counts as
+a synthesized cell, whatever its size or flavour.
+
+.. list-table:: Placed cells without macros, taps, decoupling and filler cells
+   :header-rows: 1
+
+   * - kind
+     - release 1.1 (S6)
+     - release 1.2 (K19)
+   * - synthesized cells kept
+     - 54,333
+     - 54,107
+   * - hold buffers
+     - 2,617
+     - 1,021
+   * - port buffers
+     - 2,112
+     - 2,112
+   * - clock tree buffers and inverters
+     - 2,800
+     - 2,440
+   * - repair buffers and inverters
+     - 4,902
+     - 5,271
+   * - remapped and cloned gates
+     - 1,731
+     - 2,136
+   * - tie cells
+     - 260
+     - 260
+   * - all
+     - 68,755
+     - 67,347
+
+The power figures of K13 and K17 to K19 are sign-off's own power check run alone on each build.
+They rest on the memory models and the specification's memory power, so they are estimates, as
+sign-off notes.
