@@ -120,6 +120,9 @@ proc cell_states {} {
     return $states
 }
 
+# Judge slews with a margin under the kit's limit
+set_max_transition $eco_max_slew [current_design]
+
 # Measure the routed layout
 set before [measure 5_eco_input]
 set clean [expr {

@@ -117,6 +117,9 @@ set setup_margin 10
 set hold_margin 8
 # The routed layout's repair mends only the ends that miss, so it aims 2 ps further to keep sign-off at 8 ps or more.
 set eco_hold_margin 10
+# The routed layout's slews are judged and repaired 5% under the kit's 320 ps limit, because sign-off read a scan
+# input at 320.2 ps where the stage read it under the limit (run S7).
+set eco_max_slew 304
 # A sized-up register returns to the smallest size where its paths keep this much setup slack on global routes
 set register_downsize_margin 45
 
