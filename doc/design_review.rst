@@ -164,9 +164,9 @@ was read as core integration reads it before placing 96 copies. Each finding is 
      - The models show 2.1 ps more hold slack than the block at the 134 load return inputs, at SS
        and FF, because those pins carry up to 16 fF of wire and repair buffer.
      - high
-     - The pin nets are held through placement, each input gets one ``BUFx2`` port buffer fixed
-       beside its pin, and hold delay goes behind it. The notes give each interface's input load
-       and output drive.
+     - Each input gets one ``BUFx2`` port buffer fixed beside its pin, and hold delay goes behind
+       it. Since release 1.2 the buffers are put in and fixed before global placement, so that no
+       pin net is held there. The notes give each interface's input load and output drive.
      - ``make model-check`` inside ``make signoff`` (runs L4, S4 and S5); the layout check's port
        buffer item; runs/port_buffers.rst
    * - HR-2
@@ -216,3 +216,31 @@ was read as core integration reads it before placing 96 copies. Each finding is 
        the models' input checks hold the derates and their delays don't (run D1); the notes say
        that ``scan_out`` is stitched at layout; releases are named by commit.
      - bench ``+test=core_reset`` checks the edge (run B1); run D1
+
+Release 1.1 read for the chip
+-----------------------------
+
+Release 1.1 was read again as the chip team reads it before placing 96 copies. One finding was
+worse than in release 1.0 and unexplained. It is closed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT-1
+     - The ``core_clk`` tree at SS grew from 315.4 ps of insertion delay and 86.2 ps of skew
+       (release 1.0) to 365.4 ps and 93.0 ps, with 317 more tree buffers, and setup at SS fell
+       from +56.7 ps to +48.3 ps. Every tree buffer counts 96 times on the chip.
+     - high
+     - The input pins' nets held during global placement deepened the tree, and asking the load
+       return's 4,129 registers 30 ps ahead lengthened it further. Port buffers are fixed
+       beside their pins before global placement, so no net is held, and the load return and
+       rename registers are asked less.
+     - runs K6 to K19 (runs/clock_insertion.rst); the release figures of run S9; the layout
+       check's port buffer item and ``make model-check`` in run S8
+
