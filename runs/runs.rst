@@ -899,6 +899,17 @@ sign-off's power or slack check run alone on their build.
      - 0 router markers
      - 31,850
      - 67,347
+   * - S7
+     - 07785bd, clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record, stopped by hand after 24 checks: electrical failed, one scan input at 320.2 ps against the 320 ps slew limit at SS, and the other 23 passed, slack, drc and power included
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,347
 
 Records
 -------
