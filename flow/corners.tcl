@@ -17,6 +17,14 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $stage_input
+
+# Read the stage's extracted wires ahead of the constraints, where it has them
+# The port budgets take as their reference the register nearest the mean clock arrival when the constraints are read.
+if {[info exists stage_parasitics]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stage_parasitics
+    }
+}
 read_constraints $::env(SDC_FUNC)
 set_dont_use $dont_use_cells
 

@@ -1,6 +1,7 @@
 # ECO stage on the routed layout
 
 set stage_input $::env(FLOW_DIR)/5_route.odb
+set stage_parasitics $::env(FLOW_DIR)/5_route.spef
 set clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 set reports $flow_dir/reports

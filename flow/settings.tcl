@@ -115,8 +115,10 @@ set setup_margin 10
 # Sign-off reads the fast corner's port hold up to a picosecond lower than the repair's own timing, so the repair
 # aims 3 ps above the 5 ps that the block must keep.
 set hold_margin 8
-# The routed layout's repair mends only the ends that miss, so it aims 2 ps further to keep sign-off at 8 ps or more.
-set eco_hold_margin 10
+# The routed layout's repair mends only the ends that miss, and with both corners loaded its reference register for the
+# port budgets differs from the one that sign-off picks at FF alone, which read 3.4 ps less hold at an input (run S8).
+# It aims 4 ps further to keep sign-off at 8 ps or more.
+set eco_hold_margin 12
 # The routed layout's slews are judged and repaired 5% under the kit's 320 ps limit, because sign-off read a scan
 # input at 320.2 ps where the stage read it under the limit (run S7).
 set eco_max_slew 304
