@@ -8,26 +8,26 @@ power-split``) splits its instance table into cell groups by name and master, wi
 as ``make cell-count``, and traces each register's clock pin back to a clock gate or a clock port.
 A register's clock pin power is part of its own internal power. The script fails unless its groups
 add up to the run's ``power_mw`` within 0.01 mW. runs/power_split_s6.rst is its output for
-release 1.1 (run S6), and runs/power_split.rst for release 1.2 (run S9).
+release 1.1 (run S6), and runs/power_split.rst for release 1.2 (run S10).
 
 The memories draw 82.7 mW of the block's 104.1 mW in S6, 44.0 mW of that from the specification's
 figures, and their share does not change with the layout. The logic draws the other 21.37 mW.
 
-.. list-table:: Logic power by group in mW, release 1.1 (S6) and release 1.2 (K19)
+.. list-table:: Logic power by group in mW, release 1.1 (S6) and release 1.2 (K21)
    :header-rows: 1
 
    * - group
      - cells, S6
      - mW, S6
-     - cells, K19
-     - mW, K19
+     - cells, K21
+     - mW, K21
      - change (mW)
    * - clock tree buffers and inverters
      - 2,800
      - 4.316
      - 2,440
-     - 3.611
-     - -0.705
+     - 3.612
+     - -0.704
    * - clock gates
      - 350
      - 0.169
@@ -44,26 +44,26 @@ figures, and their share does not change with the layout. The logic draws the ot
      - 2,399
      - 3.814
      - 2,399
-     - 3.762
-     - -0.052
+     - 3.761
+     - -0.053
    * - hold buffers
      - 2,617
      - 0.914
-     - 1,021
-     - 0.269
-     - -0.645
+     - 1,403
+     - 0.369
+     - -0.545
    * - port buffers
      - 2,112
      - 1.525
      - 2,112
-     - 1.513
-     - -0.012
+     - 1.518
+     - -0.007
    * - repair buffers and inverters
      - 4,902
      - 2.257
-     - 5,271
-     - 2.280
-     - +0.023
+     - 5,280
+     - 2.283
+     - +0.026
    * - combinational cells
      - 40,831
      - 3.549
@@ -73,18 +73,18 @@ figures, and their share does not change with the layout. The logic draws the ot
    * - logic
      - 68,755
      - 21.370
-     - 67,347
-     - 20.110
-     - -1.260
+     - 67,738
+     - 20.219
+     - -1.151
 
-The logic power falls by 5.9%, against the 5% asked. Leakage is 0.03 mW of the logic at TT, so
+The logic power falls by 5.4%, against the 5% asked. Leakage is 0.03 mW of the logic at TT, so
 the logic power is internal power (11.6 mW in S6) and switching power (9.7 mW), and the largest
 parts are the registers' clock pins, the tree and the wires.
 
 Savings by cause
 ----------------
 
-Runs K13 and K15 to K19 went to GDS, and sign-off's power check alone ran on K13 and K17 to K19.
+Runs K13 and K15 to K21 went to GDS, and sign-off's power check alone ran on K13, K17 to K19 and K21.
 Each row adds its change to the one above.
 
 .. list-table:: Logic power of the runs in mW
@@ -114,17 +114,24 @@ Each row adds its change to the one above.
      - sized-up registers returned to the smallest size, and the routed repair aims 2 ps further
      - 1,021
      - 20.110
+   * - K21
+     - the routed repair judges slews 5% under the limit, takes its port reference register from the
+       extracted wires and aims at 12 ps (the layout of release 1.2)
+     - 1,403
+     - 20.219
 
-The tree. The new tree has 360 fewer cells and one level fewer, and its power falls by 0.705 mW,
+The tree. The new tree has 360 fewer cells and one level fewer, and its power falls by 0.704 mW,
 of which 0.64 mW is internal power of the buffers.
 
 Hold buffers. The hold repair on the global routes padded 1,169 ends that met its 8 ps margin
 narrowly, against coupling still to come, and the routed layout's repair padded 1,042 more while
-it mended 48 ends that missed (K15). Both now mend only the ends that miss, and the routed repair
-aims at 10 ps, so that sign-off still reads 8 ps or more at FF. Before the hold repair of the clock
+it mended 48 ends that missed (K15). Both now mend only the ends that miss. The routed repair
+aims at 12 ps, and it now reads the extracted wires before the constraints, so that the port
+budgets count from the routed clock arrival as sign-off's do. Sign-off then reads +8.5 ps at FF
+(K21), where the layout of K19 gave +4.9 ps (run S8). That took 382 hold buffers more (0.10 mW). Before the hold repair of the clock
 tree stage, its causes table lists 540 ends below the margin (5,465 ps wanted in all) against 906
 in release 1.1 (7,594 ps), because the landing buffer no longer leads and the tree is shorter.
-The hold buffers lose 0.645 mW. Part of it is not saved but moved: a padding buffer drove the wire
+The hold buffers lose 0.545 mW in all. Part of it is not saved but moved: a padding buffer drove the wire
 to its end, and without it the driver does, so the combinational cells gain about 0.39 mW of
 switching power between K17 and K18, and the net saving is about 0.26 mW there.
 
@@ -147,7 +154,7 @@ resized one cell and was left out. The repair buffers (2.28 mW) and port buffers
 Cells by kind
 -------------
 
-From ``make cell-count`` on the final DEFs of S6 and K19. Every cell kept from synthesis counts as
+From ``make cell-count`` on the final DEFs of S6 and K21. Every cell kept from synthesis counts as
 a synthesized cell, whatever its size or flavour.
 
 .. list-table:: Placed cells without macros, taps, decoupling and filler cells
@@ -155,13 +162,13 @@ a synthesized cell, whatever its size or flavour.
 
    * - kind
      - release 1.1 (S6)
-     - release 1.2 (K19)
+     - release 1.2 (K21)
    * - synthesized cells kept
      - 54,333
      - 54,107
    * - hold buffers
      - 2,617
-     - 1,021
+     - 1,403
    * - port buffers
      - 2,112
      - 2,112
@@ -170,7 +177,7 @@ a synthesized cell, whatever its size or flavour.
      - 2,440
    * - repair buffers and inverters
      - 4,902
-     - 5,271
+     - 5,280
    * - remapped and cloned gates
      - 1,731
      - 2,136
@@ -179,8 +186,8 @@ a synthesized cell, whatever its size or flavour.
      - 260
    * - all
      - 68,755
-     - 67,347
+     - 67,738
 
-The power figures of K13 and K17 to K19 are sign-off's own power check run alone on each build.
+The power figures of K13, K17 to K19 and K21 are sign-off's own power check run alone on each build.
 They rest on the memory models and the specification's memory power, so they are estimates, as
 sign-off notes.

@@ -12,7 +12,7 @@ and L1 ran sign-off's power and IR checks alone, L4 its slack check alone, and H
 commit 6fd7750, and L1 to L6 on the way to release 1.1, each with the changes that its row names
 added to the one before. T0 to F1 and T2 are runs of the hand-off views and the bench. K1 to K5 took two commits
 through the clock tree stage with one change each, in scratch checkouts, to find why release 1.1's
-clock tree is longer; their slack is the flow's own after the stage's repair. K6 to K19 did the same from 41473fb
+clock tree is longer; their slack is the flow's own after the stage's repair. K6 to K21 did the same from 41473fb
 for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
 sign-off's power or slack check run alone on their build.
 
@@ -910,6 +910,39 @@ sign-off's power or slack check run alone on their build.
      - 0 outside the stock rules
      - 31,850
      - 67,347
+   * - K20
+     - K19, routed slews judged 5% under the limit (commit 99b59de)
+     - 48
+     - GDS; the ECO added 13 slew buffers; sign-off electrical alone passed
+     - +37.0 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 67,356
+   * - K21
+     - K20, ECO reads the extracted wires before the constraints, hold aim 12 ps (the layout of 93f858e)
+     - 48
+     - GDS; sign-off slack, electrical and power alone passed, logic 20.22 mW
+     - +59.8 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 67,738
+   * - S8
+     - e34f5fd, clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record, stopped by hand after 24 checks, all passed; FF hold read +4.9 ps at rename_uop[205], under the 8 ps that release 1.2 keeps
+     - +59.8 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,356
 
 Records
 -------
