@@ -381,17 +381,21 @@ of flops first, so that no shift path launches after it captures. No chain ends 
 synchronizer's first stage. The memories' clock pins are taken off the clock nets before the tree
 is built, and each memory then gets a buffer of its own, fed from the input of the clock gate of
 the registers that write it, so that the memory captures ahead of them and its 50 ps input hold
-is met by the clock. The input registers of the rename link and the pass-through are asked 60 ps
-ahead of the tree and those of the load return 30 ps, because an input's minimum delay counts
-from the mean clock arrival and the 5% derates on two clock paths that share only the root cost
-about a tenth of the latency.
+is met by the clock. The input registers of the pass-through are asked 60 ps ahead of the tree and
+those of the rename link 30 ps, because an input's minimum delay counts from the mean clock arrival
+and the 5% derates on two clock paths that share only the root cost about a tenth of the latency.
+The pass-through's fence has no room for hold buffers. The load return's registers are asked
+nothing, because 4,096 of them lie behind the landing buffer's 32 clock gates at the east edge,
+farthest from the clock pins, and a lead there lengthens the whole tree (runs/clock_insertion.rst).
+Its inputs take their hold delay behind the port buffer, where one buffer serves all 32 entries.
 
 Size
 ----
 
 The specification estimated about 48,000 instances. At ``CALENDAR_DEPTH`` = 48 the block
-synthesizes to 56,453 standard cells and 12 macros, and the layout of release 1.1 places 68,755
-cells besides the macros (run S5; release 1.0 placed 68,855 in run S2). The estimate stays as the
+synthesizes to 56,453 standard cells and 12 macros, and the layout of release 1.2 places 67,738
+cells besides the macros (run S9; release 1.1 placed 68,755 in run S5 and release 1.0 68,855 in
+run S2). The estimate stays as the
 first estimate, and the block is larger at every depth that the specification allows: run R1
 synthesized 57,285 cells at depth 48, 63,894 at 64 and 76,222 at 96, so the calendar is 48 rows
 deep. The estimate counted the storage of the ready window, the calendar and the arrival predictor,
@@ -474,24 +478,24 @@ the excess is a miss of the estimate and no logic is cut.
 Kept apart, the units come to 2.3% more cells than the flat netlist that the layout uses, because
 the flat synthesis optimizes across the unit borders. Both hold the same registers.
 
-.. list-table:: Cells of the final layout by kind (run S5, ``make cell-count``)
+.. list-table:: Cells of the final layout by kind (run S9, ``make cell-count``)
    :header-rows: 1
 
    * - kind
      - cells
    * - synthesized cells kept, 15,143 of them swapped to their scan twins
-     - 54,333
+     - 54,107
    * - hold buffers
-     - 2,617
+     - 1,403
    * - port buffers, one at each input and output pin besides the clocks
      - 2,112
    * - clock tree buffers and inverters, 12 of them one per memory
-     - 2,800
+     - 2,440
    * - repair buffers and inverters (setup, slew and capacitance)
-     - 4,902
+     - 5,280
    * - gates remapped by setup repair
-     - 1,731
+     - 2,136
    * - tie cells
      - 260
    * - placed cells without macros, taps, decoupling and filler cells
-     - 68,755
+     - 67,738
