@@ -7,7 +7,7 @@ tree exists, and from extracted wires once routed. Hold is at FF where the row s
 the core area. Instances are the placed logic cells, without macros, taps, decoupling and filler
 cells. P0 and P1 are development placements: P0 ran on the first full RTL before it was committed,
 and P1 on the RTL of dbab8ab, whose setup paths the clock tree stage of R2e then repaired. Rows
-P2, P3, P5, A1, S2a, S2, S3, S4a, S4, S5, S6, W1 and W2 are sign-off runs, whose slack is sign-off's own; I1
+P2, P3, P5, A1, S2a, S2, S3, S4a, S4, S5, S6, S7 to S10, W1 and W2 are sign-off runs, whose slack is sign-off's own; I1
 and L1 ran sign-off's power and IR checks alone, L4 its slack check alone, and H0 to H2 are analysis sessions of the layout tool. Rows C1 to C4 ran on the way to
 commit 6fd7750, and L1 to L6 on the way to release 1.1, each with the changes that its row names
 added to the one before. T0 to F1 and T2 are runs of the hand-off views and the bench. K1 to K5 took two commits
@@ -943,6 +943,17 @@ sign-off's power or slack check run alone on their build.
      - 0 outside the stock rules
      - 31,850
      - 67,356
+   * - CI7
+     - a840221
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 6.7 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
