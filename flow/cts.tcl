@@ -190,6 +190,28 @@ set clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
+
+# Delay the leaf nets of input registers that the tree clocks too far ahead of the mean
+# The tree builder overshoots the leads it is asked for (66 ps for the pass-through's 60 in run S9), which the port
+# skew limit of 5% of the period does not allow. Each such leaf net gets one more buffer ahead of its loads.
+set arrivals [dict get [::clock_arrival::sinks core_clk] slow]
+set mean [::clock_arrival::mean $arrivals]
+set delayed {}
+foreach {patterns lead} $port_register_leads {
+    foreach inst [get_fanout -from [get_ports $patterns] -endpoints_only -only_cells -flat] {
+        set pin [get_pins [get_full_name $inst]/CLK]
+        if {![dict exists $arrivals $pin] || $mean - [dict get $arrivals $pin] <= $port_register_lead_limit} continue
+        set net [[[$block findInst [get_full_name $inst]] findITerm CLK] getNet]
+        dict set delayed [$net getName] $net
+    }
+}
+dict for {name net} $delayed {
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets $name] -buffer_name clkbuf_lead]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+}
+puts [format "clock tree: mean arrival %.1f ps at slow, %d leaf nets of input registers over %g ps ahead delayed" \
+    $mean [dict size $delayed] $port_register_lead_limit]
+estimate_parasitics -placement
 report_clock_skew
 report_corners 4_cts_tree
 
