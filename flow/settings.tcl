@@ -103,7 +103,7 @@ set memory_clock_lead_stages 1
 set port_register_leads {pass_in_* -60 rename_* -30}
 # An input register clocked further ahead of the mean than this, in ps at slow on placement wires, gets a later leaf
 set port_register_lead_limit 50
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_buffer BUFx12_ASAP7_75t_L
 # Hold misses count as clock skew where the capture clock is later than the launch clock by more than this
 set clock_max_skew_hold 10
 set scan_enable_fanout 64
