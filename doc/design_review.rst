@@ -241,6 +241,6 @@ worse than in release 1.0 and unexplained. It is closed in release 1.2.
        return's 4,129 registers 30 ps ahead lengthened it further. Port buffers are fixed
        beside their pins before global placement, so no net is held, and the load return and
        rename registers are asked less.
-     - runs K6 to K19 (runs/clock_insertion.rst); the release figures of run S10; the layout
-       check's port buffer item and ``make model-check`` in run S9
+     - runs K6 to K24 (runs/clock_insertion.rst); the release figures of run S12; the layout
+       check's port buffer item and ``make model-check`` in run S11
 

@@ -1,4 +1,4 @@
-K1 to K19: where the longer core clock tree of release 1.1 comes from
+K1 to K24: where the longer core clock tree of release 1.1 comes from
 ======================================================================
 
 The ``core_clk`` insertion delay at SS, as sign-off measures it, rose from 315.4 ps in release 1.0
@@ -68,7 +68,7 @@ and the stand-alone constraints count from the measured clock arrival, so they f
 K1 to K5 ran in folders of their own under ``/var/cache`` and are not part of ``make signoff``;
 each change was an edit of a scratch checkout and was not committed.
 
-K6 to K19: the cause and the fix
+K6 to K24: the cause and the fix
 --------------------------------
 
 Runs K6 to K19 started from a scratch checkout of 41473fb (release 1.1's layout) with the same
@@ -159,6 +159,18 @@ room for hold buffers (K10 missed hold by 54 ps at FF without it). The rename re
 the clock pin and take 30 ps. Both changes are needed: the new leads on release 1.1's placement
 give release 1.1's tree again (K14).
 
-Runs K15 to K19 went to GDS with the same tree and changed only the stages after it; the power
-record (runs/power.rst) gives what they moved. Sign-off's own figures for the new tree are in the
-release figures.
+Runs K15 to K21 went to GDS with the same tree and changed only the stages after it; the power
+record (runs/power.rst) gives what they moved. Sign-off then read the ``core_clk`` insertion delay
+at 319.6 ps on K21's layout (run S9), but the tree builder had clocked the pass-through's registers
+66.1 ps ahead of that mean where 60 ps were asked, over the port skew limit of 58.8 ps::
+
+    fail port_skew/func/SS/core_clk: 0.066097 ns (at most 0.0588), u_passthrough.first_data[292]$_DFF_P_/CLK at 0.2535, mean 0.3196; 276 of 6100 port registers over
+
+Asking the pass-through 45 ps instead (K24) gave a tree of 332.2 to 390.6 ps again, so the leads
+stay as they are and the clock tree stage corrects the overshoot after the tree is built. Every leaf
+net that clocks an input register more than 50 ps ahead of the mean, in the stage's own timing on
+placement wires, gets one more buffer ahead of its loads (23 nets). With a BUFx4 (K22) the input
+registers ended at most 37.2 ps from the mean and the mean rose 1.5 ps, in the flow's own timing
+of the routed layout; with a BUFx12 (K23) they ended at most 47.5 ps from it and the mean rose
+0.3 ps, with 398 fewer hold buffers at the pass-through inputs. K23 is the layout of release 1.2,
+and the release figures give sign-off's own clock figures for it.

@@ -12,7 +12,7 @@ and L1 ran sign-off's power and IR checks alone, L4 its slack check alone, and H
 commit 6fd7750, and L1 to L6 on the way to release 1.1, each with the changes that its row names
 added to the one before. T0 to F1 and T2 are runs of the hand-off views and the bench. K1 to K5 took two commits
 through the clock tree stage with one change each, in scratch checkouts, to find why release 1.1's
-clock tree is longer; their slack is the flow's own after the stage's repair. K6 to K21 did the same from 41473fb
+clock tree is longer; their slack is the flow's own after the stage's repair. K6 to K24 did the same from 41473fb
 for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
 sign-off's power or slack check run alone on their build.
 
@@ -954,6 +954,61 @@ sign-off's power or slack check run alone on their build.
      - not routed
      - 31,850
      - not recorded
+   * - K22
+     - fd7d4bd: leaf nets of input registers over 50 ps ahead get a BUFx4
+     - 48
+     - GDS; input registers at most 37.2 ps from the mean, mean 323.3 ps (flow's own extracted timing); sign-off power alone, logic 20.43 mW
+     - +30.1 (flow)
+     - 0
+     - +11.5 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 68,370
+   * - K23
+     - K22 with a BUFx12 (the layout of fa0e334)
+     - 48
+     - GDS; input registers at most 47.5 ps from the mean, mean 322.1 ps, skew 81.0 ps (flow's own extracted timing); sign-off power alone, logic 20.33 mW
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0 router markers
+     - 31,850
+     - 67,828
+   * - K24
+     - K21 with the pass-through asked 45 ps ahead instead of 60
+     - 48
+     - clock tree stage; tree 332.2 to 390.6 ps, not kept
+     - not recorded
+     - 0
+     - not recorded
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - S9
+     - 93f858e, clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record, SIGNOFF FAIL: clocks, the pass-through registers 66.1 ps ahead of the mean (limit 58.8 ps), 276 of 6,100 port registers over; the other 28 checks and the own checks passed; core_clk insertion 319.6 ps
+     - +59.8 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,738
+   * - S10
+     - 85398b8 (the layout of K22), clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record, stopped by hand after 21 checks, all passed, when K23 gave the same fix for less power
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not reached
+     - 31,850
+     - 68,370
 
 Records
 -------
