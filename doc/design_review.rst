@@ -240,7 +240,8 @@ worse than in release 1.0 and unexplained. It is closed in release 1.2.
      - The input pins' nets held during global placement deepened the tree, and asking the load
        return's 4,129 registers 30 ps ahead lengthened it further. Port buffers are fixed
        beside their pins before global placement, so no net is held, and the load return and
-       rename registers are asked less.
+       rename registers are asked less. Leaf nets whose input registers the tree clocks more than
+       50 ps ahead of the mean get one more buffer.
      - runs K6 to K24 (runs/clock_insertion.rst); the release figures of run S12; the layout
        check's port buffer item and ``make model-check`` in run S11
 

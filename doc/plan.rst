@@ -388,13 +388,15 @@ The pass-through's fence has no room for hold buffers. The load return's registe
 nothing, because 4,096 of them lie behind the landing buffer's 32 clock gates at the east edge,
 farthest from the clock pins, and a lead there lengthens the whole tree (runs/clock_insertion.rst).
 Its inputs take their hold delay behind the port buffer, where one buffer serves all 32 entries.
+The tree builder can overshoot a lead, so once the tree is built every leaf net that clocks an
+input register more than 50 ps ahead of the mean gets one more buffer.
 
 Size
 ----
 
 The specification estimated about 48,000 instances. At ``CALENDAR_DEPTH`` = 48 the block
-synthesizes to 56,453 standard cells and 12 macros, and the layout of release 1.2 places 67,738
-cells besides the macros (run S9; release 1.1 placed 68,755 in run S5 and release 1.0 68,855 in
+synthesizes to 56,453 standard cells and 12 macros, and the layout of release 1.2 places 67,828
+cells besides the macros (run S11; release 1.1 placed 68,755 in run S5 and release 1.0 68,855 in
 run S2). The estimate stays as the
 first estimate, and the block is larger at every depth that the specification allows: run R1
 synthesized 57,285 cells at depth 48, 63,894 at 64 and 76,222 at 96, so the calendar is 48 rows
@@ -478,24 +480,24 @@ the excess is a miss of the estimate and no logic is cut.
 Kept apart, the units come to 2.3% more cells than the flat netlist that the layout uses, because
 the flat synthesis optimizes across the unit borders. Both hold the same registers.
 
-.. list-table:: Cells of the final layout by kind (run S9, ``make cell-count``)
+.. list-table:: Cells of the final layout by kind (run S11, ``make cell-count``)
    :header-rows: 1
 
    * - kind
      - cells
    * - synthesized cells kept, 15,143 of them swapped to their scan twins
-     - 54,107
+     - 54,564
    * - hold buffers
-     - 1,403
+     - 1,561
    * - port buffers, one at each input and output pin besides the clocks
      - 2,112
-   * - clock tree buffers and inverters, 12 of them one per memory
-     - 2,440
+   * - clock tree buffers and inverters, 12 of them one per memory and 23 of them later leaves
+     - 2,463
    * - repair buffers and inverters (setup, slew and capacitance)
-     - 5,280
+     - 5,294
    * - gates remapped by setup repair
-     - 2,136
+     - 1,574
    * - tie cells
      - 260
    * - placed cells without macros, taps, decoupling and filler cells
-     - 67,738
+     - 67,828
