@@ -1,17 +1,17 @@
 name,figure,value
 tile_prescheduler,bench_operand_latency_max,5
 tile_prescheduler,bench_slotted_per_cycle,2
-tile_prescheduler,cell_area_um2,11123.1
+tile_prescheduler,cell_area_um2,10982
 tile_prescheduler,core_area_um2,31850.2
 tile_prescheduler,die_area_um2,33444.2
 tile_prescheduler,die_aspect,1.50018
 tile_prescheduler,excepted_endpoints,400
 tile_prescheduler,exceptions,10
-tile_prescheduler,hold_slack_ns,0.008305
+tile_prescheduler,hold_slack_ns,0.009552
 tile_prescheduler,max_delays_ns,1.176
 tile_prescheduler,period_ns,1.176
-tile_prescheduler,power_mw,104.089
-tile_prescheduler,setup_slack_ns,0.048349
+tile_prescheduler,power_mw,103.074
+tile_prescheduler,setup_slack_ns,0.051356
 tile_prescheduler,synth_cells,56453
 tile_prescheduler,timed_endpoints,65302
-tile_prescheduler,wire_length_um,839421
+tile_prescheduler,wire_length_um,847734
