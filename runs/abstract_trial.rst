@@ -148,3 +148,8 @@ abstract of commit 07785bd, built from the same final DEF as run K19, and it pas
 
 Each copy's M9 straps had the same 140 and 147 feeds as in T2. What T0 showed still holds, so the
 trial proves no more about the open bands than before. The picture above is now T3's.
+
+The clock tree stage then gave some leaf nets one more buffer, and the abstract was built again.
+Run T4 is ``make abstract-trial`` on the build of run S11, whose abstract is the committed one of
+release 1.2 (commit c9ff8f5). It passed with the same feeds, no router violation and the same
+lengths over the copies as T3.

@@ -1009,6 +1009,17 @@ sign-off's power or slack check run alone on their build.
      - not reached
      - 31,850
      - 68,370
+   * - T4
+     - c9ff8f5, build of S11
+     - 48
+     - make abstract-trial on the released abstract: PASS, 0 router violations, every supply pin connected
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations
+     - 31,850
+     - 67,828
 
 Records
 -------
