@@ -1009,6 +1009,17 @@ sign-off's power or slack check run alone on their build.
      - not reached
      - 31,850
      - 68,370
+   * - T3
+     - 07785bd, build of the K19 layout
+     - 48
+     - make abstract-trial on the abstract of 07785bd: PASS, 0 router violations, every supply pin connected; make model-check passed at SS and FF on the same build
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations
+     - 31,850
+     - 67,347
    * - T4
      - c9ff8f5, build of S11
      - 48
