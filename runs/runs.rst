@@ -1031,6 +1031,28 @@ sign-off's power or slack check run alone on their build.
      - 0 router violations
      - 31,850
      - 67,828
+   * - S11
+     - fa0e334, clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record, SIGNOFF PASS (29 passed, lock 17 of 17 files), runs/signoff.csv written; the own checks passed but make model-check (FF setup of the rename inputs, model 3.3 ps above the block); core_clk insertion 320.6 ps, input registers 47.0 ps from the mean; the layout of K23
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,828
+   * - CI8
+     - 117af81
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 6.4 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
