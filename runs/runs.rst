@@ -1042,6 +1042,17 @@ sign-off's power or slack check run alone on their build.
      - 0 outside the stock rules
      - 31,850
      - 67,828
+   * - S12
+     - c9ff8f5, build of S11 copied
+     - 48
+     - signoff run --release, SIGNOFF PASS (30 passed) with the locked limits (17 of 17 files) and the record compared; release 1.2
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,828
    * - CI8
      - 117af81
      - 48
