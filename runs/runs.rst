@@ -1089,3 +1089,4 @@ Records
    clock_insertion
    power
    power_split_s6
+   power_split
