@@ -1064,6 +1064,17 @@ sign-off's power or slack check run alone on their build.
      - not routed
      - 31,850
      - not recorded
+   * - CI9
+     - 46df6ab
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 6.8 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
