@@ -141,3 +141,29 @@ The bank columns now stand two halos apart, so no marker lies between macros. Th
 the layout with the layout tool's extraction and both corners loaded. Sign-off, one corner a
 session, read FF hold at +5.6 ps where the stage read +9.1 ps, so the stage's hold margin of 5 ps
 does not by itself keep sign-off's hold at or above S1's +5.2 ps.
+
+Release 1.2: slews and port hold as sign-off reads them
+-------------------------------------------------------
+
+Two record runs of release 1.2 stopped on figures that the stage had passed. In S7 sign-off read
+one scan input over the slew limit, where the stage had counted no violator::
+
+    fail slew/func/SS: 1 pins over; worst u_slot_calendar.g_row[33].tag_held[0]$_DFF_P_/SI 0.3202 ns (at most 0.32)
+
+The stage now judges and repairs slews at 304 ps, 5% under the limit. On the same layout it then
+found 62 pins over that mark and added 13 buffers, and sign-off's electrical check passed when run
+alone (K20).
+
+In S8 sign-off read +4.9 ps of hold at FF at ``rename_uop[205]`` where the stage had read +10.1 ps.
+The port budgets take as their reference the register nearest the mean clock arrival when the
+constraints are read, and the stage read them before its extracted wires. Read after them, in a
+scratch session of the same layout, the input had +8.3 ps instead of +16.5 ps. The stage now reads the
+route stage's extracted wires ahead of the constraints and aims at 12 ps, because with both
+corners loaded its reference still differs from sign-off's at FF alone by about 3.4 ps. On the
+released layout (run S11) the stage read::
+
+    5_eco_input: setup 37.3 ps at slow, hold 6.6 ps at slow and -0.1 ps at fast, 51 slew, 0 capacitance and 0 fanout violators, 0 router markers, 0 between macros, 0 antenna violations
+    eco: 158 cells added, 0 removed, 171 resized, 0 moved
+    5_eco: setup 37.3 ps at slow, hold 31.2 ps at slow and 12.1 ps at fast, 0 slew, 0 capacitance and 0 fanout violators, 0 router markers, 0 between macros, 0 antenna violations
+
+and sign-off read +9.6 ps at FF, at ``scan_in[3]``.
