@@ -238,9 +238,14 @@ $(VIEWS_SDC): $(SDC_FUNC)
 		grep -v '^set_driving_cell ' $<; } > $@
 
 # Timing model and parasitics of one corner, each in a session of its own
-$(VIEWS_DIR)/$(TOP).%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(FLOW_DIR)/6_final.def $(VIEWS_SDC) flow/views.tcl
-	@mkdir -p $(@D)
+# The model is corrected to the block's own input margins where the writer left a path out.
+$(VIEWS_DIR)/$(TOP).%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(FLOW_DIR)/6_final.def $(VIEWS_SDC) flow/views.tcl \
+		flow/model_margins.tcl scripts/correct_model.py
+	@mkdir -p $(@D) $(VIEW_CHECK_DIR)
 	$(call run_layout_corner,views,$*)
+	python3 scripts/correct_model.py --lib $(VIEW_CHECK_DIR)/$(TOP).$*.model.lib \
+		--margins $(VIEW_CHECK_DIR)/$(TOP).$*.margins.tsv -o $(VIEWS_DIR)/$(TOP).$*.lib \
+		| tee $(VIEW_CHECK_DIR)/$(TOP).$*.correction.txt
 
 # Constraints of one mode and corner (stem func.ss and so on) with every port budget a number
 # Each view is written from the block's own session, then read in a session of the corner's Liberty, the delivered

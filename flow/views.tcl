@@ -36,6 +36,11 @@ foreach clock {core_clk fabric_clk} {
         [mean_clock_arrival $clock]]
 }
 
-# Write the timing model
-write_timing_model -library_name ${top}_$corner $views_dir/$top.$corner.lib
-puts "views: wrote $top.$corner.lib and $top.$corner.spef"
+# Write the timing model as the writer gives it, and the inputs' margins that the block itself shows
+# The writer leaves out some paths through cells with one output feeding another (a full adder's carry into its
+# sum), so scripts/correct_model.py raises the tables where the block's margin is the larger.
+set check_dir $::env(VIEW_CHECK_DIR)
+write_timing_model -library_name ${top}_$corner $check_dir/$top.$corner.model.lib
+source [file join [file dirname [info script]] model_margins.tcl]
+write_input_margins $check_dir/$top.$corner.margins.tsv
+puts "views: wrote $top.$corner.spef, the model and the input margins of $corner"
