@@ -63,6 +63,7 @@ puts "clock tree: [expr {[llength $memory_pins] / 2}] memory clock pins taken of
 # Ask for the input port registers ahead of the mean clock arrival
 # An input's minimum delay counts from the mean arrival, so a port register clocked after the mean needs hold buffers
 # on every bit. The tree builder turns a latency on a register's clock pin into skew, and then removes the latency.
+set port_register_pins {}
 foreach {patterns lead} $port_register_leads {
     set pins {}
     foreach inst [get_fanout -from [get_ports $patterns] -endpoints_only -only_cells -flat] {
@@ -71,6 +72,7 @@ foreach {patterns lead} $port_register_leads {
         }
     }
     set_clock_latency $lead $pins
+    lappend port_register_pins {*}$pins
     puts "clock tree: [llength $pins] registers behind $patterns asked for $lead ps"
 }
 
@@ -194,16 +196,22 @@ estimate_parasitics -placement
 # Delay the leaf nets of input registers that the tree clocks too far ahead of the mean
 # The tree builder overshoots the leads it is asked for (66 ps for the pass-through's 60 in run S9), which the port
 # skew limit of 5% of the period does not allow. Each such leaf net gets one more buffer ahead of its loads.
-set arrivals [dict get [::clock_arrival::sinks core_clk] slow]
-set mean [::clock_arrival::mean $arrivals]
-set delayed {}
-foreach {patterns lead} $port_register_leads {
-    foreach inst [get_fanout -from [get_ports $patterns] -endpoints_only -only_cells -flat] {
-        set pin [get_pins [get_full_name $inst]/CLK]
-        if {![dict exists $arrivals $pin] || $mean - [dict get $arrivals $pin] <= $port_register_lead_limit} continue
-        set net [[[$block findInst [get_full_name $inst]] findITerm CLK] getNet]
-        dict set delayed [$net getName] $net
+# The arrival at a register is taken midway between early and late, as the constraints take it for the mean.
+proc clock_arrival_at {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "clock tree: no rising core_clk arrival at slow at [get_full_name $pin]"
     }
+    expr {($early + $late) / 2}
+}
+set mean [mean_clock_arrival core_clk slow]
+set delayed {}
+foreach pin $port_register_pins {
+    if {$mean - [clock_arrival_at $pin] <= $port_register_lead_limit} continue
+    set net [[[$block findInst [get_full_name [$pin instance]]] findITerm CLK] getNet]
+    dict set delayed [$net getName] $net
 }
 dict for {name net} $delayed {
     set buffer [insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets $name] -buffer_name clkbuf_lead]

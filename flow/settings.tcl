@@ -115,8 +115,9 @@ set port_buffer_reach 10
 
 # Timing repair
 set setup_margin 10
-# Sign-off reads the fast corner's port hold up to a picosecond lower than the repair's own timing, so the repair
-# aims 3 ps above the 5 ps that the block must keep.
+# The clock tree and global route stages repair hold to this margin, 3 ps above the 5 ps that the block must keep.
+# The routed layout's repair aims higher again (eco_hold_margin), because sign-off read port hold at FF up to 3.4 ps
+# lower than the flow's own timing (run S8).
 set hold_margin 8
 # The routed layout's repair mends only the ends that miss, and with both corners loaded its reference register for the
 # port budgets differs from the one that sign-off picks at FF alone, which read 3.4 ps less hold at an input (run S8).
