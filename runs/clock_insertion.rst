@@ -174,3 +174,34 @@ registers ended at most 37.2 ps from the mean and the mean rose 1.5 ps, in the f
 of the routed layout; with a BUFx12 (K23) they ended at most 47.5 ps from it and the mean rose
 0.3 ps, with 398 fewer hold buffers at the pass-through inputs. K23 is the layout of release 1.2,
 and the release figures give sign-off's own clock figures for it.
+
+K25 and K26
+-----------
+
+The 23 leaf nets that K23 delays carry the 544 pass-through registers that the tree clocks more than
+50 ps ahead, and all of them hang below one net of the tree, ``clknet_3_1_0_core_clk``, whose
+loads are six buffers that feed only those leaves. K25 traced the early registers' leaf nets up to
+the highest net whose whole fanout lies on them and gave that net one buffer ahead of its loads, of
+the size that leaves the registers' lead nearest under 50 ps, in the stage's own timing on placement
+wires. The sizes left the lead at 33.9 (BUFx2), 45.3 (BUFx3), 41.9 (BUFx4), 50.8 (BUFx4f), 49.0
+(BUFx5), 56.9 (BUFx6f), 52.1 (BUFx8), 56.0 (BUFx10), 54.6 (BUFx12) and 60.1 ps (BUFx12f), not in
+the order of their drive, and K25 took the BUFx5. The tree builder's report was that of K23
+(266.3 to 346.9 ps), and the clock tree stage's hold repair put in 1,307 buffers against 1,319.
+
+On the routed layout, in the flow's own timing at SS, the mean arrival at the registers was
+324.4 ps against 322.1 ps for the layout of release 1.2, and the input registers stood at most
+48.2 ps from it against 47.5 ps. The buffers of the tree's second level were clocked 1.2 to 2.2 ps
+later (``clkbuf_2_0__f_core_clk`` 146.9 ps late against 144.7 ps), although nothing above them
+changed: the router laid the trunk's wires differently once cells around them had moved. That is
+more than the 0.6 ps by which release 1.2 misses the insertion target, in either direction. The
+global route overflowed by one track on M3 at the lower edge of the north pass-through fence, which
+the route stage refuses; K25 went on to GDS with that check turned off in its scratch checkout.
+The ECO stage then found 539 ends under its hold margin against 310 and added 342 hold buffers
+against 145, and setup at its input was 24.7 ps against 37.3 ps, on a path inside the ready
+window that the change does not touch. K25 saves 0.065 mW of logic power (runs/power.rst) but was
+not taken, because its setup and insertion delay came out worse by more than it gains.
+
+K26 took the clock tree stage of commit cdb0b9b, whose correction reads the mean arrival through
+the constraints' public ``mean_clock_arrival`` and each register's arrival from its own report,
+instead of the constraint helper's internal procedures. Its ``4_cts.def`` is byte for byte that of
+S11. K25 and K26 ran in scratch checkouts under ``/var/cache``; K25's change was not committed.

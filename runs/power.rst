@@ -162,6 +162,14 @@ recoveries were made and kept (the tree, hold repair without padding, register s
 reached 20.22 mW with them. What limits the rest is the port skew limit at the pass-through, whose
 registers now take a later clock and more hold buffers.
 
+Run K25 tried a fourth correction of those registers' clock. The 23 leaf nets of the 544 early
+pass-through registers all hang below one net of the tree, so K25 gave that net one buffer instead
+of one buffer a leaf net (runs/clock_insertion.rst). Sign-off's power check alone on its build gave
+20.265 mW of logic: the tree 0.121 mW less than release 1.2, the hold buffers 0.058 mW more (1,682,
+121 more), the rest within 0.02 mW. The same layout, in the flow's own timing, had a mean clock
+arrival 2.3 ps later than release 1.2's and 12.6 ps less setup slack at the ECO stage's input,
+and its global route overflowed by one track, so it was not taken (runs/clock_insertion.rst).
+
 Registers on the free clock draw 3.77 mW, and 1,088 of the 2,399 are the pass-through's, 2.38 mW,
 which load every cycle by the specification. The ready window (528 registers, 0.57 mW), the slot
 calendar (336, 0.36 mW) and the intake (197, 0.21 mW) have registers with enables that the RTL

@@ -14,7 +14,9 @@ added to the one before. T0 to F1 and T2 are runs of the hand-off views and the 
 through the clock tree stage with one change each, in scratch checkouts, to find why release 1.1's
 clock tree is longer; their slack is the flow's own after the stage's repair. K6 to K24 did the same from 41473fb
 for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
-sign-off's power or slack check run alone on their build.
+sign-off's power or slack check run alone on their build. K25 and K26 did the same from ed1feff and
+cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build, in analysis
+sessions and a rebuild of its views.
 
 .. list-table::
    :header-rows: 1
@@ -1075,6 +1077,61 @@ sign-off's power or slack check run alone on their build.
      - not routed
      - 31,850
      - not recorded
+   * - M1
+     - c9ff8f5, build of S11 copied
+     - 48
+     - analysis sessions of the layout tool: every input timed in the block and in the model at SS and FF; only the falling rename_valid inputs' setup differs (model 3.2 ps above the block at FF, 4.0 at SS), through a full adder's carry into its own sum, which the model writer leaves out
+     - +51.4 (S12)
+     - 0
+     - not timed
+     - 0
+     - not judged
+     - 31,850
+     - 67,828
+   * - M2
+     - ed1feff, build of S11 copied
+     - 48
+     - views of S11's layout with the models corrected to the block's input margins (2 of 3,984 tables a corner raised), then the model check's steps: passed at SS and FF
+     - +51.4 (S12)
+     - 0
+     - not timed
+     - 0
+     - not judged
+     - 31,850
+     - 67,828
+   * - K25
+     - ed1feff with one delay buffer at the top of the early registers' branch (BUFx5) instead of one a leaf net, route overflow check off, not committed
+     - 48
+     - GDS; global route overflow 1 track; flow's mean arrival 324.4 ps (release 1.2: 322.1 ps), input registers 48.2 ps from it; sign-off's power check alone: logic 20.265 mW; not kept
+     - +24.7 (ECO input), not recorded after
+     - 0
+     - not recorded
+     - 1
+     - not judged
+     - 31,850
+     - 67,841
+   * - K26
+     - cdb0b9b, scratch checkout
+     - 48
+     - clock tree stage; 4_cts.def byte for byte that of S11
+     - not recorded
+     - 0
+     - not recorded
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - S13
+     - cdb0b9b, clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record, SIGNOFF PASS (29 passed, lock 17 of 17 files), runs/signoff.csv written equal to S11's; every own check passed, make model-check at SS and FF included (2 input tables a corner raised); 6_final.def byte for byte that of S11; 50.4 minutes
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,828
 
 Records
 -------

@@ -226,3 +226,54 @@ further. Until it is, a chip that times the block by its models must keep 2.1 ps
 at the load return inputs, or time them on the block's netlist and parasitics. The hold the block
 leaves there at FF is 6.9 ps, the least of any input group.
 
+
+M1 and M2: the rename inputs' setup in the models of release 1.2
+-----------------------------------------------------------------
+
+``make model-check`` failed in run S11 at one port group: at FF the model showed 339.0 ps of
+setup slack at the rename inputs where the block had 335.7 ps, at ``rename_valid[1]``. Run M1
+traced it on a copy of S11's build, in sessions of the layout tool that loaded the final database,
+the corner's parasitics of ``make views`` and the views' constraints without the input driver,
+so that both slews at a port are zero and the model's first table entry applies.
+
+- The block and the wrapper were timed input by input, for each edge of the input, at setup and at
+  hold (996 inputs, 3,984 figures a corner). The model's slack equals the block's, moved by the
+  reference register's arrival, within 0.1 ps everywhere except at setup of a falling
+  ``rename_valid[0]`` and ``rename_valid[1]``: 3.2 ps more in the model at FF, 2.9 and 4.0 ps at
+  SS. Both end at ``u_intake.pair_free_count[4]``. The rising edges agree to 0.01 ps.
+- The block's worst falling path runs through the full adder ``_082905_`` from its carry output
+  ``CON`` into its own sum output ``SN``. With that pin made a false path, the block's worst
+  falling path to the same register has 343.07 ps of slack, which is a setup constraint of
+  70.88 ps: the model's figure, to the digit. The model writer leaves out paths that pass from one
+  output of a cell to another output of the same cell.
+- On S9's layout the worst rename path did not pass such an arc, which is why the check passed
+  there; the clock tree stage's later leaves did not cause the miss.
+
+The views session now writes the model as the writer gives it, then the largest setup and hold
+constraint of each input, clock edge and input edge that the block itself shows, each measured
+from the port as the model states it (``flow/model_margins.tcl``). ``scripts/correct_model.py``
+raises every table of the model whose first entry lies more than 0.01 ps under the block's figure
+by the difference, and never lowers one. Run M2 rebuilt the models of S11's layout this way and
+ran the model check's steps: 2 of the 3,984 input tables a corner were raised (``rename_valid[0]``
+and ``rename_valid[1]`` falling, by 2.86 and 4.02 ps at SS and by 3.21 and 3.22 ps at FF), no
+table stood more than 1 ps above the block, and the check passed at both corners, with the FF
+rename setup at 335.7 ps in the block and 335.8 ps in the model. The correction raises a whole
+table by its first entry's difference, so the model's slope against the slews stays the writer's;
+the check's wrapper, driven as the constraints drive the block, shows the result at the slews that
+the block sees. The output arcs are not corrected: the check shows the model at or under the block
+at every output group.
+
+The script was seen to fail on bad input, each time with exit status 1 and no model written::
+
+    correct model: FAIL ...ff.model.lib: 1 block margins have no model table, first rename_valid[1] fabric_clk rise setup fall
+    correct model: FAIL ...ff.model.lib:146901: no block margin for rename_valid[1] core_clk rise setup fall
+    correct model: FAIL bad/nan.tsv:3920: margin 'abc' is not a number
+    correct model: FAIL bad/template.lib: template template_1 does not start at zero slew
+    correct model: FAIL bad/cut.lib: 2324 block margins have no model table, first pass_in_data[0] core_clk rise hold fall
+    correct model: FAIL [Errno 2] No such file or directory: '/nonexistent.lib'
+
+The inputs were a margins file with a row that the model lacks, one without a row that the model
+has, one with a margin that is not a number, a model whose table template starts at 5 ps, a model
+cut off after 3 MB, and a missing model. M1 and M2 ran in scratch folders under ``/var/cache``
+and are not part of ``make signoff``; the record run S13 built the corrected models from a clean
+checkout.
