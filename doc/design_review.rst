@@ -167,7 +167,8 @@ was read as core integration reads it before placing 96 copies. Each finding is 
      - Each input gets one ``BUFx2`` port buffer fixed beside its pin, and hold delay goes behind
        it. Since release 1.2 the buffers are put in and fixed before global placement, so that no
        pin net is held there. The notes give each interface's input load and output drive.
-     - ``make model-check`` inside ``make signoff`` (runs L4, S4 and S5); the layout check's port
+     - ``make model-check`` inside ``make signoff`` (runs L4, S4, S5 and S13, where the models are
+       corrected to the block's input margins, runs/views_model.rst); the layout check's port
        buffer item; runs/port_buffers.rst
    * - HR-2
      - ``VDD`` drops 2.91% against 3%, most of it between the mesh and the north payload memory.
@@ -242,6 +243,6 @@ worse than in release 1.0 and unexplained. It is closed in release 1.2.
        beside their pins before global placement, so no net is held, and the load return and
        rename registers are asked less. Leaf nets whose input registers the tree clocks more than
        50 ps ahead of the mean get one more buffer.
-     - runs K6 to K24 (runs/clock_insertion.rst); the release figures of run S12; the layout
-       check's port buffer item and ``make model-check`` in run S11
+     - runs K6 to K26 (runs/clock_insertion.rst); the release figures of run S14; the layout
+       check's port buffer item and ``make model-check`` in run S13
 

@@ -1132,6 +1132,28 @@ sessions and a rebuild of its views.
      - 0 outside the stock rules
      - 31,850
      - 67,828
+   * - S14
+     - 2996042, build of S13 copied
+     - 48
+     - signoff run --release, SIGNOFF PASS (30 passed) with the locked limits (17 of 17 files) and the record compared (18 of 18); release 1.2; 42.2 minutes; runs/release_figures.rst and runs/power_split.rst written from its reports, equal to S12's but for the run's name
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,828
+   * - CI10
+     - 2996042
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 5.9 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
