@@ -166,11 +166,12 @@ def correct(lib_path, margins_path, out_path, limit_report):
                     shift = math.ceil((block - model) * 100 - 1e-9) / 100
                     table_values = [[value + shift for value in row] for row in table_values]
                     indent = re.match(r'(\s*)', lines[start]).group(1)
-                    new_rows = [f'"{",".join(number_text(value) for value in row)}"' for row in table_values]
-                    lines[start:end + 1] = [f'{indent}values({new_rows[0]},\\'] + \
-                        [f'{indent}{row},\\' for row in new_rows[1:-1]] + [f'{indent}{new_rows[-1]});'] \
-                        if len(new_rows) > 1 else [f'{indent}values({new_rows[0]});']
-                    end = start + len(new_rows) - 1
+                    # One row a line, as the writer lays them out
+                    rows = [f'{indent}"{",".join(number_text(value) for value in row)}",\\' for row in table_values]
+                    rows[0] = rows[0].replace(indent, f'{indent}values(', 1)
+                    rows[-1] = rows[-1][:-2] + ');'
+                    lines[start:end + 1] = rows
+                    end = start + len(rows) - 1
                     raised.append((key, model, block, shift, endpoint))
                 elif model - block > limit_report:
                     pessimistic += 1
