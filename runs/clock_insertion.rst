@@ -185,7 +185,9 @@ the highest net whose whole fanout lies on them and gave that net one buffer ahe
 the size that leaves the registers' lead nearest under 50 ps, in the stage's own timing on placement
 wires. The sizes left the lead at 33.9 (BUFx2), 45.3 (BUFx3), 41.9 (BUFx4), 50.8 (BUFx4f), 49.0
 (BUFx5), 56.9 (BUFx6f), 52.1 (BUFx8), 56.0 (BUFx10), 54.6 (BUFx12) and 60.1 ps (BUFx12f), not in
-the order of their drive, and K25 took the BUFx5. The tree builder's report was that of K23
+the order of their drive, and K25 took the BUFx5. A first pass of the stage with six of these sizes
+(BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12) had taken the BUFx3 at 45.3 ps, so the list was
+widened before K25 went on. The tree builder's report was that of K23
 (266.3 to 346.9 ps), and the clock tree stage's hold repair put in 1,307 buffers against 1,319.
 
 On the routed layout, in the flow's own timing at SS, the mean arrival at the registers was

@@ -1102,7 +1102,7 @@ sessions and a rebuild of its views.
    * - K25
      - ed1feff with one delay buffer at the top of the early registers' branch (BUFx5) instead of one a leaf net, route overflow check off, not committed
      - 48
-     - GDS; global route overflow 1 track; flow's mean arrival 324.4 ps (release 1.2: 322.1 ps), input registers 48.2 ps from it; sign-off's power check alone: logic 20.265 mW; not kept
+     - clock tree stage first with six buffer sizes (BUFx3 taken, lead 45.3 ps), then with ten (BUFx5, 49.0 ps) and on to GDS; global route overflow 1 track; flow's mean arrival 324.4 ps (release 1.2: 322.1 ps), input registers 48.2 ps from it; sign-off's power check alone: logic 20.265 mW; not kept
      - +24.7 (ECO input), not recorded after
      - 0
      - not recorded
