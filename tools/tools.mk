@@ -46,6 +46,9 @@ run_reset_check_netlist = poppy sim -f $(1) --top reset_unknown_tb --seed 1 -nos
 # Four-state scan shift of a netlist with cell models and no timing
 run_scan_sim = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
+# Layout session of a script outside the flow folder, logged to file $(2)
+run_layout_script = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1)
+
 # Layout session with its log in a folder of its own, for scripts that read no stage of the block
 run_layout_in = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2)/$(1).log flow/$(1).tcl
 
