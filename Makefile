@@ -168,11 +168,16 @@ $(FLOW_DIR)/6_final.def: $(STAMP_DIR)/finish
 # GDS from the final DEF and the kit's cell layouts, checked for the withdrawn memory
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+# Merge the GDS of the final layout in folder $(1)
+define merge_gds
+	python3 scripts/merge_gds.py --def $(1)/6_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
 		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
-		--pin-datatype 251 --drawn-datatype 0 -o $@ 2>&1 | tee $(FLOW_DIR)/logs/gds.log
-	python3 scripts/check_withdrawn.py $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $@
+		--pin-datatype 251 --drawn-datatype 0 -o $(1)/6_final.gds 2>&1 | tee $(1)/logs/gds.log
+	python3 scripts/check_withdrawn.py $(1)/6_final.v $(1)/6_final.def $(1)/6_final.gds
+endef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
+	$(call merge_gds,$(FLOW_DIR))
 
 # Hand-off views of the final layout
 VIEWS_DIR := $(FLOW_DIR)/views
@@ -421,6 +426,60 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
 	exit $$status
+
+# Functional ECO on the final layout: patched sources, reference netlist, layout and views
+# The frozen sources, constraints and flow stay as they are, so that the base layout above still rebuilds. The ECO's
+# patches are applied to a copy, and the ECO stage edits the base layout's final database.
+ECO := byte_writes
+ECO_PATCHES := eco/$(ECO)
+ECO_DIR := build/eco/$(ECO)
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_FROZEN_FILES = $(shell find rtl tb model tests/cases sim -type f | sort) design.json
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_DIR)/stamps/source: FORCE
+	$(call stamp,$(ECO_FROZEN_FILES) $(wildcard $(ECO_PATCHES)/*.patch) scripts/eco_source.py,$(ECO))
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/stamps/source
+	python3 scripts/eco_source.py --patches $(ECO_PATCHES) -o $(ECO_SOURCE)
+
+# Reference netlist of the patched RTL, which the ECO's netlist must equal
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+$(ECO_DIR)/stamps/synth: $(ECO_SOURCE)/design.json $(STAMP_DIR)/platform FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
+
+$(ECO_FLOW)/1_synth.v: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_FLOW)/1_synth.v: SYNTH_DIR := $(ECO_FLOW)
+$(ECO_FLOW)/1_synth.v: FLOW_DIR := $(ECO_FLOW)
+$(ECO_FLOW)/1_synth.v: $(ECO_DIR)/stamps/synth | $(PLATFORM_DIR)/config.mk
+	@mkdir -p $(ECO_FLOW)/logs
+	$(run_synthesis) 2>&1 | tee $(ECO_FLOW)/logs/1_synth.log
+	$(call run_reference,$(ECO_FLOW)/1_synth_ref.v) > $(ECO_FLOW)/logs/1_synth_ref.log 2>&1
+	python3 scripts/check_withdrawn.py $@
+	python3 scripts/check_vt_share.py $@
+
+# ECO stage on the base layout's final database, with its GDS
+# The views of an earlier ECO layout are removed with it, so that make views builds them anew.
+.PHONY: eco-layout
+eco-layout: $(ECO_FLOW)/6_final.gds
+
+$(ECO_DIR)/stamps/layout: $(FLOW_DIR)/6_final.def FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.def $(SDC_FUNC) $(LATE_SCRIPTS) $(ECO_PATCHES)/layout.tcl,$(LAYOUT_VERSION))
+
+$(ECO_FLOW)/6_final.def: $(ECO_DIR)/stamps/layout
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	rm -rf $(ECO_FLOW)/views $(ECO_FLOW)/view_check $(ECO_FLOW)/model_check
+	ECO_BASE_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_FLOW) $(call run_layout_script,$(ECO_PATCHES)/layout.tcl,$(ECO_FLOW)/logs/eco_layout.log)
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def scripts/merge_gds.py
+	$(call merge_gds,$(ECO_FLOW))
 
 clean:
 	rm -rf $(FLOW_DIR)

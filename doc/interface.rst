@@ -204,9 +204,37 @@ being presented, so that no return from before the reset lands after it.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses, read and written with 32-bit transfers (``hsize``
-is not decoded). Writes to read-only fields and to unmapped addresses are ignored; reads of
-unmapped addresses and reserved bits return 0. ``haddr[31:8]`` is not decoded.
+Registers are 32 bits wide at word addresses. Every read returns the whole word, whatever its
+``hsize``. Writes to read-only fields and to unmapped addresses are ignored; reads of unmapped
+addresses and reserved bits return 0. ``haddr[31:8]`` is not decoded.
+
+From release 1.3 a write may be 8, 16 or 32 bits wide, and changes only the bytes on its active
+lanes. The lanes follow the little-endian rule of AHB-Lite, from ``haddr[1:0]`` and ``hsize`` of
+the address phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hsize``
+     - ``haddr[1:0]``
+     - bytes written
+   * - 0 (8 bits)
+     - 0, 1, 2, 3
+     - byte ``haddr[1:0]`` alone
+   * - 1 (16 bits)
+     - 0 or 2
+     - bytes 1:0 or 3:2
+   * - 2 (32 bits)
+     - 0
+     - all four bytes
+   * - 1 at an odd address, 2 at an address that is not 0, or 3 to 7
+     - any
+     - none: the transfer is illegal
+
+The other bytes keep their value. A W1C write to ``STATUS`` clears only the bits of its active
+lanes, and a write to ``CONTROL`` or ``STATUS`` that leaves out byte 0 changes nothing. An illegal
+transfer is answered OKAY with no wait state, as every transfer is, and changes no register.
+Release 1.2 and earlier wrote all four bytes from ``ahb_hwdata`` at any size and address.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +247,8 @@ unmapped addresses and reserved bits return 0. ``haddr[31:8]`` is not decoded.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D495131
-     - block identifier
+     - 0x4D495132
+     - block identifier (0x4D495131 up to release 1.2)
    * - 0x04
      - ``CONTROL``
      - RW
@@ -283,10 +311,21 @@ Where requests meet
    * - an AHB write to ``LATENCY`` while the core takes a snapshot
      - the snapshot holds the old or the new value, and a later snapshot the new one; the core
        applies a value only with the block empty, so the order is free and the result the same
+   * - ``LATENCY`` written as several narrow writes (from release 1.3)
+     - each write changes ``LATENCY`` on its own, so between two writes the core may take and
+       apply a value with the new bytes of the earlier writes and the old bytes of the rest; write
+       the word in one 32-bit transfer to change every class at once
+   * - a byte or halfword write then a read of the same register in consecutive transfers (from
+       release 1.3)
+     - the read returns the whole word, with the written bytes new and the others unchanged
    * - AHB write then read of one register in consecutive transfers
      - the read returns the written value
    * - W1C of a ``STATUS`` bit in the cycle a report sets it
-     - the bit stays set
+     - the bit stays set; from release 1.3 this holds for a byte write to byte 0 too
+   * - a fabric reset in the data phase of a byte or halfword write (from release 1.3)
+     - the reset wins: every register takes its reset value and the write is lost
+   * - a core reset in the data phase of a byte or halfword write (from release 1.3)
+     - the write completes on the fabric side; the core takes ``LATENCY`` again after its reset
    * - an AHB transfer in the first fabric cycle after ``fabric_rst_n`` is released
      - taken normally
    * - a rename beat in the first cycle with ``rename_ready`` high after a core reset
