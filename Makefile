@@ -314,7 +314,8 @@ release-figures: fresh-port-loads
 # Supply feed points of the sign-off configuration, from the final DEF
 # The chip's straps above M9 are assumed to run east to west with each rail every 21.6 um, VDD from 5.4 um and VSS
 # from 16.2 um above the die's lower edge.
-power_sources = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --toml signoff/$(TOP).toml \
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+power_sources = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --toml $(SIGNOFF_CONFIG) \
 	--pitch 21.6 --net VDD 5.4 --net VSS 16.2
 
 # Power by cell group from the power report of a finished sign-off run of this layout
@@ -329,8 +330,9 @@ power-split:
 	$(power_split) --run $(RELEASE_RUN) -o $(POWER_SPLIT)
 
 .PHONY: power-sources cell-count
+POWER_SOURCES_ARGS ?=
 power-sources: $(FLOW_DIR)/6_final.def
-	$(power_sources)
+	$(power_sources) $(POWER_SOURCES_ARGS)
 
 # Cells of the final layout by kind
 cell-count: $(FLOW_DIR)/6_final.def
@@ -361,14 +363,22 @@ ci:
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) eqcheck
+	$(MAKE) eco-source
+	python3 -m unittest discover -s $(ECO_SOURCE)/model
+	$(MAKE) reset-check RESET_CHECK_SOURCE=$(ECO_SOURCE) RESET_CHECK_DIR=$(ECO_DIR)/reset_check
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_eco
 
 # Control outputs known after reset, in a four-state simulation of the RTL
-RESET_CHECK_FILES := $(RTL_FILES) sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_R.v tb/reset_unknown_tb.sv
+# RESET_CHECK_SOURCE names another copy of the sources, such as an ECO's, and RESET_CHECK_DIR its work folder.
+RESET_CHECK_SOURCE ?= .
+RESET_CHECK_DIR ?= build/reset_check
+RESET_CHECK_FILES := $(addprefix $(RESET_CHECK_SOURCE)/,$(RTL_FILES) sim/fakeram_256x64.v sim/fakeregfile_64x64.v \
+	sim/ICGx1_ASAP7_75t_R.v tb/reset_unknown_tb.sv)
 reset-check:
-	@mkdir -p build/reset_check
-	printf '%s\n' $(RESET_CHECK_FILES) > build/reset_check/files.f
-	$(call run_reset_check,build/reset_check/files.f) | tee build/reset_check/run.log
-	grep -q '^RESET CHECK PASS' build/reset_check/run.log
+	@mkdir -p $(RESET_CHECK_DIR)
+	printf '%s\n' $(RESET_CHECK_FILES) > $(RESET_CHECK_DIR)/files.f
+	$(call run_reset_check,$(RESET_CHECK_DIR)/files.f) | tee $(RESET_CHECK_DIR)/run.log
+	grep -q '^RESET CHECK PASS' $(RESET_CHECK_DIR)/run.log
 
 # Scan shift through every chain of a netlist, with cell models written from the slow Liberty files
 # SCAN_BREAK=N simulates a copy with two links of chain N swapped instead, which must fail.
@@ -406,7 +416,7 @@ picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$(abspath $(FLOW_DIR))/final.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Whole sign-off run on the final layout, then the project's own checks of the same build
+# Whole sign-off run on the final layout, then the project's own checks of the same build, then both for the ECO
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from a run that passes.
 SIGNOFF_ARGS ?=
@@ -425,19 +435,32 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	$(MAKE) model-check || status=1; \
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Functional ECO on the final layout: patched sources, reference netlist, layout and views
 # The frozen sources, constraints and flow stay as they are, so that the base layout above still rebuilds. The ECO's
-# patches are applied to a copy, and the ECO stage edits the base layout's final database.
+# patches are applied to a copy, and the ECO stage edits the base layout's final database in BASE_FLOW_DIR.
 ECO := byte_writes
 ECO_PATCHES := eco/$(ECO)
 ECO_DIR := build/eco/$(ECO)
 ECO_SOURCE := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_FROZEN_FILES = $(shell find rtl tb model tests/cases sim -type f | sort) design.json
+BASE_FLOW_DIR := build/flow
+BASE_STAMP_DIR := $(BASE_FLOW_DIR)/stamps
+ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
+ECO_REPORTS := build/signoff/$(TOP)_$(ECO)
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-layout eco-views
 eco-source: $(ECO_SOURCE)/design.json
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-layout: $(ECO_FLOW)/6_final.gds
+
+# The ECO's rules stand only where the base layout is the build folder, as in a call from the targets below, which
+# run the views and checks of the ECO layout in a make of their own with FLOW_DIR set to it.
+ifeq ($(FLOW_DIR),$(BASE_FLOW_DIR))
 
 $(ECO_DIR)/stamps/source: FORCE
 	$(call stamp,$(ECO_FROZEN_FILES) $(wildcard $(ECO_PATCHES)/*.patch) scripts/eco_source.py,$(ECO))
@@ -446,14 +469,8 @@ $(ECO_SOURCE)/design.json: $(ECO_DIR)/stamps/source
 	python3 scripts/eco_source.py --patches $(ECO_PATCHES) -o $(ECO_SOURCE)
 
 # Reference netlist of the patched RTL, which the ECO's netlist must equal
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-
-.PHONY: eco-synth
-eco-synth: $(ECO_FLOW)/1_synth.v
-
-$(ECO_DIR)/stamps/synth: $(ECO_SOURCE)/design.json $(STAMP_DIR)/platform FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
+$(ECO_DIR)/stamps/synth: $(ECO_SOURCE)/design.json $(BASE_STAMP_DIR)/platform FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(BASE_STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
 
 $(ECO_FLOW)/1_synth.v: RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_FLOW)/1_synth.v: SYNTH_DIR := $(ECO_FLOW)
@@ -466,20 +483,48 @@ $(ECO_FLOW)/1_synth.v: $(ECO_DIR)/stamps/synth | $(PLATFORM_DIR)/config.mk
 	python3 scripts/check_vt_share.py $@
 
 # ECO stage on the base layout's final database, with its GDS
-# The views of an earlier ECO layout are removed with it, so that make views builds them anew.
-.PHONY: eco-layout
-eco-layout: $(ECO_FLOW)/6_final.gds
-
-$(ECO_DIR)/stamps/layout: $(FLOW_DIR)/6_final.def FORCE
-	$(call stamp,$(FLOW_DIR)/6_final.def $(SDC_FUNC) $(LATE_SCRIPTS) $(ECO_PATCHES)/layout.tcl,$(LAYOUT_VERSION))
+# The views of an earlier ECO layout are removed with it, so that the views are built anew.
+$(ECO_DIR)/stamps/layout: $(BASE_FLOW_DIR)/6_final.def FORCE
+	$(call stamp,$(BASE_FLOW_DIR)/6_final.def $(SDC_FUNC) $(LATE_SCRIPTS) $(ECO_PATCHES)/layout.tcl,$(LAYOUT_VERSION))
 
 $(ECO_FLOW)/6_final.def: $(ECO_DIR)/stamps/layout
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	rm -rf $(ECO_FLOW)/views $(ECO_FLOW)/view_check $(ECO_FLOW)/model_check
-	ECO_BASE_DIR=$(FLOW_DIR) FLOW_DIR=$(ECO_FLOW) $(call run_layout_script,$(ECO_PATCHES)/layout.tcl,$(ECO_FLOW)/logs/eco_layout.log)
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) FLOW_DIR=$(ECO_FLOW) \
+		$(call run_layout_script,$(ECO_PATCHES)/layout.tcl,$(ECO_FLOW)/logs/eco_layout.log)
 
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def scripts/merge_gds.py
 	$(call merge_gds,$(ECO_FLOW))
+
+# Make of the ECO layout's own, which takes its final DEF and GDS as built
+eco_make = $(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
+
+eco-views: $(ECO_FLOW)/6_final.gds
+	$(eco_make) views
+
+# Sign-off of the ECO layout with its own configuration, then the project's own checks of the same build
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/1_synth.v
+	status=0; \
+	$(eco_make) views || status=1; \
+	$(eco_make) power-sources SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_SOURCES_ARGS=--check || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p $(ECO_FLOW)/figures && $(eco_make) power-split SIGNOFF_REPORTS=$(ECO_REPORTS) RELEASE_RUN="this build" \
+		POWER_SPLIT=$(ECO_FLOW)/figures/power_split.rst || status=1; \
+	python3 scripts/check_withdrawn.py $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def \
+		$(ECO_FLOW)/6_final.gds || status=1; \
+	python3 scripts/check_vt_share.py $(ECO_FLOW)/6_final.v || status=1; \
+	$(eco_make) reset-check RESET_CHECK_SOURCE=$(ECO_SOURCE) RESET_CHECK_DIR=$(ECO_DIR)/reset_check || status=1; \
+	$(eco_make) reset-check-netlist NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
+	$(eco_make) scan-sim NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
+	$(eco_make) model-check || status=1; \
+	$(eco_make) abstract-trial || status=1; \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
+		--placed $(ECO_FLOW)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
+	exit $$status
+
+endif
 
 clean:
 	rm -rf $(FLOW_DIR)

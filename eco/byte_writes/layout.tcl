@@ -119,6 +119,13 @@ proc move_pin {iterm net} {
     $iterm connect $net
 }
 
+# Give a net's driver a new net, so that a new cell can drive the old one and its loads keep their wires
+proc new_net_for_driver {net name} {
+    set new [add_net $name]
+    move_pin [driver $net] $new
+    return $new
+}
+
 # Record master, place and pin nets of every logic cell
 proc cell_states {} {
     global physical_only
@@ -247,10 +254,9 @@ if {[llength $control_write_low] != 1 || [llength $status_write] != 1} {
 puts "eco: CONTROL decode [$control_write_low getName], STATUS decode [$status_write getName]"
 
 # Find the read data nets of bits 0 and 1 ahead of their output buffers
-set read_buffers {}
+set read_data {}
 foreach bit {0 1} {
-    set buffers [list [driver [[$block findBTerm ahb_hrdata\[$bit\]] getNet]]]
-    lappend read_buffers [[lindex $buffers 0] getInst]
+    lappend read_data [pin_net [[driver [[$block findBTerm ahb_hrdata\[$bit\]] getNet]] getInst] A]
 }
 
 # Open an incremental global route over the edits
@@ -307,11 +313,12 @@ foreach lane {0 1 2 3} half_address [list $address1_low $address1_low $address1 
 }
 
 # Add the lane registers to the fabric clock and its scan chain ahead of data_phase_write
+# Their names keep the escaped brackets of the synthesized registers, as the DEF and netlist readers expect.
 set chain_in [pin_net $write_register SI]
 set lane_qn {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set qn [add_net ${eco_prefix}_lane_qn_$lane]
-    add_cell "u_ahb_registers.data_phase_lanes\[$lane\]\$_SDFF_PP0_" [[$write_register getMaster] getName] [list \
+    add_cell "u_ahb_registers.data_phase_lanes\\\[$lane\\\]\$_SDFF_PP0_" [[$write_register getMaster] getName] [list \
         CLK $fabric_clock D [lindex $lane_next $lane] SE $scan_enable SI $chain_in QN $qn]
     lappend lane_qn $qn
     set chain_in $qn
@@ -336,41 +343,30 @@ dict for {bit found} $latency_gates {
     if {![replace_cell [$gate_inst getName] $inverse]} {
         error "eco: cannot change [$gate_inst getName] to $inverse"
     }
-    set written_low [pin_net $gate_inst Y]
-    set merged [add_net ${eco_prefix}_latency_next_$bit]
-    foreach load [loads $written_low] {
-        move_pin $load $merged
-    }
+    set merged [pin_net $gate_inst Y]
+    set written_low [new_net_for_driver $merged ${eco_prefix}_latency_written_low_$bit]
     add_cell ${eco_prefix}_latency_select_${bit}_gate AOI22x1_ASAP7_75t_R [list A1 [lindex $take_new $lane] \
         A2 $written_low B1 [lindex $keep_old $lane] B2 [pin_net $flop QN] Y $merged]
 }
 
 # Qualify the CONTROL and STATUS writes with lane 0
-set control_low [gate control_write_low OR2x2_ASAP7_75t_R [list A $control_write_low B [lindex $lane_qn 0]]]
-foreach load [loads $control_write_low] {
-    if {[$load getInst] ne [[driver $control_low] getInst]} {
-        move_pin $load $control_low
-    }
-}
+set control_any_lane [new_net_for_driver $control_write_low ${eco_prefix}_control_write_low_any_lane]
+add_cell ${eco_prefix}_control_write_low_gate OR2x2_ASAP7_75t_R [list A $control_any_lane B [lindex $lane_qn 0] \
+    Y $control_write_low]
 set lane0 [gate lane_0 INVx1_ASAP7_75t_R [list A [lindex $lane_qn 0]]]
-set status [gate status_write AND2x2_ASAP7_75t_R [list A $status_write B $lane0]]
-foreach load [loads $status_write] {
-    if {[$load getInst] ne [[driver $status] getInst]} {
-        move_pin $load $status
-    }
-}
+set status_any_lane [new_net_for_driver $status_write ${eco_prefix}_status_write_any_lane]
+add_cell ${eco_prefix}_status_write_gate AND2x2_ASAP7_75t_R [list A $status_any_lane B $lane0 Y $status_write]
 
 # Read the new ID, 0x4D495132, where the data phase word is 0
 # Bit 0 is cleared and bit 1 set there, ahead of the read data's output buffers.
 set word_low_a [gate word_low_a NAND3x1_ASAP7_75t_R [list A [lindex $word_qn 0] B [lindex $word_qn 1] C [lindex $word_qn 2]]]
 set word_low_b [gate word_low_b NAND3x1_ASAP7_75t_R [list A [lindex $word_qn 3] B [lindex $word_qn 4] C [lindex $word_qn 5]]]
-set read0 [pin_net [lindex $read_buffers 0] A]
-set read0_new [gate read_data_0 OA21x2_ASAP7_75t_R [list A1 $word_low_a A2 $word_low_b B $read0]]
-move_pin [pin [lindex $read_buffers 0] A] $read0_new
-set read1 [pin_net [lindex $read_buffers 1] A]
+set read0 [new_net_for_driver [lindex $read_data 0] ${eco_prefix}_read_data_0_old]
+add_cell ${eco_prefix}_read_data_0_gate OA21x2_ASAP7_75t_R [list A1 $word_low_a A2 $word_low_b B $read0 \
+    Y [lindex $read_data 0]]
 set id_word [gate id_word NOR2x1_ASAP7_75t_R [list A $word_low_a B $word_low_b]]
-set read1_new [gate read_data_1 OR2x2_ASAP7_75t_R [list A $read1 B $id_word]]
-move_pin [pin [lindex $read_buffers 1] A] $read1_new
+set read1 [new_net_for_driver [lindex $read_data 1] ${eco_prefix}_read_data_1_old]
+add_cell ${eco_prefix}_read_data_1_gate OR2x2_ASAP7_75t_R [list A $read1 B $id_word Y [lindex $read_data 1]]
 puts "eco: [llength $added_cells] cells added, [llength $swapped_cells] reset gates changed to their inverse"
 
 # Clear the decoupling and filler cells around the AHB registers
