@@ -502,6 +502,14 @@ eco_make = $(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW
 eco-views: $(ECO_FLOW)/6_final.gds
 	$(eco_make) views
 
+# Picture of the ECO's cells in the AHB register corner, new cells red and changed ones yellow
+ECO_PICTURE ?= $(ECO_FLOW)/eco_cells.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/6_final.def
+	python3 scripts/eco_picture.py --base $(BASE_FLOW_DIR)/6_final.def --eco $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--area 0 10 20 46 -o $(ECO_PICTURE)
+
 # Sign-off of the ECO layout with its own configuration, then the project's own checks of the same build
 
 .PHONY: eco-signoff

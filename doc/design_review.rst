@@ -246,3 +246,66 @@ worse than in release 1.0 and unexplained. It is closed in release 1.2.
      - runs K6 to K26 (runs/clock_insertion.rst); the release figures of run S14; the layout
        check's port buffer item and ``make model-check`` in run S13
 
+
+Byte-lane writes for release 1.3
+--------------------------------
+
+Release 1.3 adds byte-lane register writes as an ECO on release 1.2's layout. Each row is a case
+that the change could break, found by reading the change against the requirements and the
+AHB-Lite rules on transfer size and active byte lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BW-1
+     - An ERROR response to an illegal size or alignment makes ``ahb_hreadyout`` and
+       ``ahb_hresp`` flop outputs, with new timing at the chip's HREADY multiplexer.
+     - high
+     - The block answers every transfer OKAY with no wait state and an illegal one changes no
+       register, so both outputs stay constant.
+     - bench ``+test=byte_writes`` (every illegal size and alignment on each writable register,
+       with the response checked in every cycle); the structure check's listed constant outputs
+       in the ECO's sign-off
+   * - BW-2
+     - Sign-off draws its mutants over the whole RTL, so few land in the lane logic, and a wrong
+       lane decode can pass the mutant bar.
+     - medium
+     - Seven planted faults in the lane logic, each of which must fail the bench: lanes from the
+       live address, lanes 1 and 2 swapped, an upper halfword on lanes 0 and 1, a W1C that ignores
+       the lanes, an illegal size that writes, a W1C that beats a report, and a write that beats a
+       fabric reset.
+     - the faults check of the ECO's configuration (run S17)
+   * - BW-3
+     - The held bench drives a random ``hsize`` of 0 to 2 with whole-word data and expects ``ID``
+       0x4D495131, so it fails on the patched RTL at every run.
+     - medium
+     - The patched copy drives 32-bit word accesses and expects 0x4D495132; the held bench is
+       left as it is, and release 1.2 keeps its own.
+     - run B2 (held bench on the patched RTL, 11 of 11 runs fail at ``ID``); run S17
+   * - BW-4
+     - ``[[allow]]`` names of inputs that the change starts to read stop matching, and a name
+       that matches nothing fails the structure check.
+     - low
+     - The ECO's configuration lists the unread inputs without ``ahb_haddr[1:0]`` and
+       ``ahb_hsize``.
+     - the structure check of the ECO's configuration (runs S15 and S18)
+   * - BW-5
+     - A release run fails while any item is open, so a missed ECO target stops release 1.3.
+     - medium
+     - A target that three attempts miss stands in the pending list with its figure, the README
+       says that release 1.3 is not signed off on it, and the release goes on.
+     - the release run of the ECO's configuration
+   * - BW-6
+     - A ``LATENCY`` value written as narrow writes reaches the core one write at a time, so the
+       core can apply a mix of old and new classes.
+     - low
+     - The interface notes state it and tell you to write the word in one transfer to change
+       every class at once.
+     - bench ``+test=byte_writes`` (segment 1 runs on a ``LATENCY`` written as a halfword and a
+       byte, with a core reset over the writes)

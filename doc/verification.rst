@@ -49,6 +49,22 @@ own cycle 0, which is the first core cycle in which the bench may offer a beat.
    * - ``end``
      - end of the segment
 
+From release 1.3 the bench of the byte-lane ECO (``eco/byte_writes``) also reads register
+transfers, ahead of the first segment. They are made back to back on the AHB port, in file order,
+each write read back by the next transfer.
+
+.. list-table:: Register records of release 1.3
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``ahb write ADDRESS SIZE DATA``
+     - a write with ``haddr`` = ``ADDRESS``, ``hsize`` = ``SIZE`` and ``hwdata`` = ``DATA``
+       (8 hex digits each for address and data)
+   * - ``ahb read ADDRESS SIZE DATA MASK``
+     - a read that must return ``DATA`` in every bit set in ``MASK``; ``STATUS.CURRENT`` follows the
+       core, so the model masks it
+
 A segment is complete when every ``accept``, ``engine`` and ``release`` event has been seen at its
 cycle and no other engine beat or release has appeared. For a segment that starts ``idle`` the
 bench waits ten quiet cycles after the previous one, checks that ``STATUS.CURRENT`` is set, writes
