@@ -11,6 +11,8 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set physical_only [concat [list $tap_master] $decap_cells $filler_cells]
 set eco_prefix eco_byte_writes
+# Cell of the flow's own hold buffers
+set hold_buffer BUFx2_ASAP7_75t_R
 
 # Find objects of the base layout
 proc master {name} {
@@ -482,97 +484,79 @@ proc legalize_new_cells {} {
 set movable [lmap inst $added_cells {$inst getName}]
 legalize_new_cells
 
-# Repair hold on the new paths with buffers alone
-# The base layout's paths meet the ECO's hold margin, so only the new ones are below it. The base cells are held
-# untouched meanwhile, because a resized cell would overlap its locked neighbours.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getName] ni $movable && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
+# Pad the hold misses of the routed change with a buffer at each missing register input
+# The flow's hold repair also pads base ends that meet the margin narrowly, so the misses are padded here one
+# buffer at a time, each beside its input, until every end meets the margin at both corners.
+proc pad_hold_misses {} {
+    global block dbu movable added_cells eco_hold_margin eco_prefix
+    set padded 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set misses {}
+        foreach corner {slow fast} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+                dict set misses [get_full_name [$path endpoint]] [$path endpoint]
+            }
+        }
+        if {![dict size $misses]} {
+            break
+        }
+        dict for {pin_name pin} $misses {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::hold_buffer -load_pins $pin \
+                -buffer_name ${eco_prefix}_hold -net_name ${eco_prefix}_hold_net -location $location]]
+            lappend movable [$buffer getName]
+            lappend added_cells $buffer
+            puts "eco: hold buffer [$buffer getName] at $pin_name"
+            incr padded
+        }
     }
-}
-repair_timing -hold -hold_margin $eco_hold_margin {*}[options_for repair_hold_routed]
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-set cells_repaired [cell_states]
-foreach name [dict keys $cells_repaired] {
-    if {![dict exists $cells_before $name] && $name ni $movable} {
-        lappend movable $name
-        lappend added_cells [inst $name]
+    if {$pass == 4} {
+        error "eco: hold still misses after four buffers an input"
     }
+    return $padded
 }
-legalize_new_cells
-global_route -end_incremental -congestion_report_file $reports/${eco_prefix}_congestion.rpt
 
-# Find the cells and nets that changed
-set cells_after [cell_states]
-set added {}
-set removed {}
-set resized {}
-set moved {}
-set touched {}
-foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_after]]] {
-    set old [expr {[dict exists $cells_before $name] ? [dict get $cells_before $name] : {}}]
-    set new [expr {[dict exists $cells_after $name] ? [dict get $cells_after $name] : {}}]
-    if {$old eq $new} continue
-    if {$old eq ""} {
-        lappend added $name
-    } elseif {$new eq ""} {
-        lappend removed $name
-    } else {
-        if {[lindex $old 0] ne [lindex $new 0]} {
-            lappend resized $name
+# Cells added, removed, changed in master and moved between two states, and the nets that they touch
+proc changes {before after} {
+    set found [dict create added {} removed {} resized {} moved {} touched {}]
+    foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+        set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+        set new [expr {[dict exists $after $name] ? [dict get $after $name] : {}}]
+        if {$old eq $new} continue
+        if {$old eq ""} {
+            dict lappend found added $name
+        } elseif {$new eq ""} {
+            dict lappend found removed $name
+        } else {
+            if {[lindex $old 0] ne [lindex $new 0]} {
+                dict lappend found resized $name
+            }
+            if {[lrange $old 1 2] ne [lrange $new 1 2]} {
+                dict lappend found moved $name
+            }
         }
-        if {[lrange $old 1 2] ne [lrange $new 1 2]} {
-            lappend moved $name
-        }
-    }
-    # Every net of a new or changed cell, and both nets of a pin that changed net
-    if {[lrange $old 0 2] ne [lrange $new 0 2]} {
-        foreach {pin net} [concat [lindex $old 3] [lindex $new 3]] {
-            dict set touched $net 1
-        }
-    } else {
-        set old_nets [lindex $old 3]
-        set new_nets [lindex $new 3]
-        foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
-            foreach nets [list $old_nets $new_nets] {
-                if {[dict exists $nets $pin]} {
-                    dict set touched [dict get $nets $pin] 1
+        # Every net of a new or changed cell, and both nets of a pin that changed net
+        if {[lrange $old 0 2] ne [lrange $new 0 2]} {
+            foreach {pin net} [concat [lindex $old 3] [lindex $new 3]] {
+                dict lappend found touched $net
+            }
+        } else {
+            set old_nets [lindex $old 3]
+            set new_nets [lindex $new 3]
+            foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+                foreach nets [list $old_nets $new_nets] {
+                    if {[dict exists $nets $pin]} {
+                        dict lappend found touched [dict get $nets $pin]
+                    }
                 }
             }
         }
     }
+    dict set found touched [lsort -unique [dict get $found touched]]
+    return $found
 }
-puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] changed in master,\
-    [llength $moved] moved"
-if {[llength $removed] || [llength $moved]} {
-    error "eco: base cells were removed or moved: [concat $removed $moved]"
-}
-
-# Destroy the wires of the touched nets, so that the router lays them anew
-set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-}
-set to_route 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr to_route
-    }
-}
-puts "eco: wires of $destroyed touched nets destroyed, $to_route nets to route"
-
-# Fill the cleared rows again before detailed routing
-filler_placement -prefix ECO_FILLER_ [concat $decap_cells $filler_cells]
-global_connect
-check_placement -verbose
 
 # Route the open nets in detail with the block's layers
 proc route_in_detail {} {
@@ -580,12 +564,57 @@ proc route_in_detail {} {
     detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
         -output_drc $reports/${eco_prefix}_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-route_in_detail
-set antenna_violations [check_antennas -report_file $reports/${eco_prefix}_antenna.rpt]
-puts "eco: $antenna_violations antenna violations after detailed routing"
-if {$antenna_violations} {
-    repair_antennas -jumper_only
+
+# Close the incremental global route, lay the touched nets anew and fill the cleared rows again
+proc route_changes {round before} {
+    global block reports eco_prefix decap_cells filler_cells rerouted
+    global_route -end_incremental -congestion_report_file $reports/${eco_prefix}_congestion_$round.rpt
+    set found [changes $before [cell_states]]
+    puts "eco: round $round, [llength [dict get $found added]] cells added,\
+        [llength [dict get $found removed]] removed, [llength [dict get $found resized]] changed in master,\
+        [llength [dict get $found moved]] moved"
+    if {[llength [dict get $found removed]] || [llength [dict get $found moved]]} {
+        error "eco: base cells were removed or moved: [concat [dict get $found removed] [dict get $found moved]]"
+    }
+
+    # Destroy the wires of the touched nets
+    set destroyed 0
+    foreach name [dict get $found touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted $name 1
+        incr destroyed
+    }
+    puts "eco: round $round, wires of $destroyed touched nets destroyed"
+
+    # Fill and route
+    filler_placement -prefix ECO_FILLER_${round}_ [concat $decap_cells $filler_cells]
+    global_connect
+    check_placement -verbose
     route_in_detail
+    set antenna_violations [check_antennas -report_file $reports/${eco_prefix}_antenna_$round.rpt]
+    puts "eco: round $round, $antenna_violations antenna violations after detailed routing"
+    if {$antenna_violations} {
+        repair_antennas -jumper_only
+        route_in_detail
+    }
+}
+
+# Route the change
+set rerouted {}
+route_changes 1 $cells_before
+
+# Pad hold on the extracted wires where the routed change misses the margin, and route once more
+# The lane registers are new sinks of a fabric clock leaf, whose later arrival takes hold from the inputs of the
+# leaf's other registers.
+set routed [measure ${eco_prefix}_routed]
+if {[dict get $routed hold_wns_slow] < $eco_hold_margin || [dict get $routed hold_wns_fast] < $eco_hold_margin} {
+    set cells_routed [cell_states]
+    global_route -start_incremental
+    pad_hold_misses
+    legalize_new_cells
+    route_changes 2 $cells_routed
 }
 
 # Check the filled rows, the supplies and the wiring
@@ -624,6 +653,8 @@ foreach key {slew capacitance fanout} {
 }
 
 # Write the ECO's record of cells, nets and figures
+set cells_after [cell_states]
+set found [changes $cells_before $cells_after]
 set channel [open $reports/${eco_prefix}.txt w]
 puts $channel [format "%-28s %12s %12s" figure before after]
 foreach key {setup_wns_slow setup_wns_fast hold_wns_slow hold_wns_fast} {
@@ -632,12 +663,12 @@ foreach key {setup_wns_slow setup_wns_fast hold_wns_slow hold_wns_fast} {
 foreach key {slew capacitance fanout} {
     puts $channel [format "%-28s %12d %12d" $key [dict get $before $key] [dict get $after $key]]
 }
-puts $channel [format "%-28s %12s %12d" "cells added" - [llength $added]]
-puts $channel [format "%-28s %12s %12d" "cells changed in master" - [llength $resized]]
+puts $channel [format "%-28s %12s %12d" "cells added" - [llength [dict get $found added]]]
+puts $channel [format "%-28s %12s %12d" "cells changed in master" - [llength [dict get $found resized]]]
 puts $channel [format "%-28s %12s %12d" "fill cells cleared" - $cleared]
-puts $channel [format "%-28s %12s %12d" "nets rerouted" - $destroyed]
+puts $channel [format "%-28s %12s %12d" "wires destroyed and laid anew" - [dict size $rerouted]]
 puts $channel "\nadded:"
-foreach name $added {
+foreach name [dict get $found added] {
     puts $channel "  $name [lindex [dict get $cells_after $name] 0]"
 }
 puts $channel "changed in master:"
