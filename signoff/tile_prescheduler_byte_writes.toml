@@ -210,3 +210,8 @@ fails = "bench"
 [[fault]]
 patch = "eco/byte_writes/faults/write_beats_fabric_reset.patch"
 fails = "bench"
+
+# AHB registers that also take the core reset, so that a core reset in a narrow write's data phase loses it
+[[fault]]
+patch = "eco/byte_writes/faults/registers_take_core_reset.patch"
+fails = "bench"
