@@ -23,14 +23,6 @@ proc master {name} {
     return $master
 }
 
-proc inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no instance $name"
-    }
-    return $inst
-}
-
 proc pin {inst name} {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL"} {
