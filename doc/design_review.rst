@@ -276,11 +276,11 @@ AHB-Lite rules on transfer size and active byte lanes.
      - Sign-off draws its mutants over the whole RTL, so few land in the lane logic, and a wrong
        lane decode can pass the mutant bar.
      - medium
-     - Seven planted faults in the lane logic, each of which must fail the bench: lanes from the
-       live address, lanes 1 and 2 swapped, an upper halfword on lanes 0 and 1, a W1C that ignores
-       the lanes, an illegal size that writes, a W1C that beats a report, and a write that beats a
-       fabric reset.
-     - the faults check of the ECO's configuration (run S17)
+     - Eight planted faults, each of which must fail the bench: lanes from the live address,
+       lanes 1 and 2 swapped, an upper halfword on lanes 0 and 1, a W1C that ignores the lanes, an
+       illegal size that writes, a W1C that beats a report, a write that beats a fabric reset, and
+       registers that also take the core reset.
+     - the faults check of the ECO's configuration (runs S17 and S21)
    * - BW-3
      - The held bench drives a random ``hsize`` of 0 to 2 with whole-word data and expects ``ID``
        0x4D495131, so it fails on the patched RTL at every run.

@@ -10,6 +10,36 @@ release run S14 signed off, unless a row names another run. The clock and path f
 sign-off's own, copied from a release run's reports into the run record of release 1.2 by
 ``make release-figures``.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is release 1.2's layout with one ECO: register writes of 8 and 16 bits change only
+the bytes of their active lanes, an illegal size or alignment writes nothing, and ``ID`` reads
+0x4D495132 (see the interface notes, Registers). The ECO adds 74 cells beside the AHB registers in
+the west corner and moves no cell, so the outline, the pins, the pin order, the memories, the
+supply grid and the ``core_clk`` tree are those of release 1.2, and
+``views/tile_prescheduler.pins.csv`` is the same file. Use release 1.3's views in place of release
+1.2's. Figures elsewhere in these notes are release 1.2's and hold for release 1.3 unless this
+section names them. For the chip:
+
+- ``ahb_hsize[2:0]`` and ``ahb_haddr[1:0]`` are now read. Each drives one ``BUFx2_ASAP7_75t_R``
+  port buffer beside its pin, as every other input does, so its load is 0.67 to 0.70 fF at SS
+  (0.74 to 0.77 fF at FF), up from the bare pin's 0.01 fF. Each has setup and hold arcs to the
+  rising ``fabric_clk`` in the timing models, against the AHB-Lite budget of 1.0 ns.
+- The other AHB-Lite arcs follow the changed logic: the models' tables of ``ahb_hwdata``,
+  ``ahb_hwrite``, ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``, ``ahb_haddr[7:4]``,
+  ``fabric_rst_n``, ``ahb_hrdata`` and ``ahb_irq`` change, and so does ``scan_out[15]``, the end
+  of the fabric chain, which is 4 flops longer (218). No arc of any other port changes by more
+  than 0.5 ps.
+- The ``fabric_clk`` pin's load grows from 5.23 to 5.24 fF at SS, for the four lane registers on
+  one of its leaves.
+- The two M6 pins that are now connected, ``ahb_haddr[0]`` and ``ahb_hsize[1]``, carry in the
+  abstract the end of their own wire past the pin, 13 nm long, as every connected M6 input does.
+  Their rectangles at the die edge are unchanged.
+
+Release 1.3's views are built by ``make eco-views`` into ``build/eco/byte_writes/flow/views``, and
+its abstract is committed as ``views/byte_writes/tile_prescheduler.lef``.
+
 Changes since release 1.1
 -------------------------
 

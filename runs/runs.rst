@@ -16,7 +16,10 @@ clock tree is longer; their slack is the flow's own after the stage's repair. K6
 for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
 sign-off's power or slack check run alone on their build. K25 and K26 did the same from ed1feff and
 cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build, in analysis
-sessions and a rebuild of its views.
+sessions and a rebuild of its views. EB1 to EB9 are runs of the byte-lane ECO's stage on release
+1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
+layout; B2 ran the held bench on the ECO's patched RTL, and S15 to S21 are sign-off runs of the
+ECO's configuration, S19 of both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -1154,6 +1157,171 @@ sessions and a rebuild of its views.
      - not routed
      - 31,850
      - not recorded
+   * - B2
+     - 58e9b12's ECO copy before its bench patch
+     - 48
+     - sign-off's lock, design and bench on the ECO's configuration with the held bench: all 11 runs fail, ID reads 0x4D495132 where 0x4D495131 is expected
+     - not timed
+     -
+     - not timed
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - EB1
+     - ECO stage, not committed
+     - 48
+     - stopped at the first register query: the database keeps instance names' bus brackets escaped
+     -
+     -
+     -
+     -
+     -
+     - 31,850
+     -
+   * - EB2
+     - ECO stage, not committed
+     - 48
+     - hold repair on placement estimates resized three base hold buffers, which overlapped their locked neighbours (DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     - 31,850
+     -
+   * - EB3
+     - ECO stage, not committed
+     - 48
+     - legalization failed (DPL-0036), new hold buffers beyond the cleared window
+     -
+     -
+     -
+     -
+     -
+     - 31,850
+     -
+   * - EB4
+     - 58e9b12
+     - 48
+     - first complete ECO layout: 80 cells added, 32 changed in master, none moved; lane registers named without escaped brackets
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,908
+   * - S15
+     - 58e9b12, build of EB4
+     - 48
+     - sign-off's frozen, structure and equiv on the ECO's configuration: all pass (cells_added 80, cells_moved 0, nets_rerouted 243)
+     -
+     -
+     -
+     -
+     -
+     - 31,850
+     - 67,908
+   * - S16
+     - 58e9b12, build of EB4
+     - 48
+     - sign-off's timing, layout, decks, crossings, rtl, gatesim, rebuilt and goals on the ECO's configuration: parasitics failed on the 11 nets of the lane registers, power and ir could not run (the registers' names)
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,908
+   * - S17
+     - 58e9b12 with the bench, model and case patches
+     - 48
+     - sign-off's lock, design, bench, coverage, mutants and faults on the ECO's configuration: all pass, 12 bench runs, 99.76% lines and 99.64% branches, 29 of 30 and 19 of 20 mutants, 7 of 7 faults; the base configuration's lock, design and bench pass
+     - not timed
+     -
+     - not timed
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - EB5
+     - ECO stage, scratch folder
+     - 48
+     - new cells re-drive the changed nets: 16 wires laid anew, the abstract differs from release 1.2's only at the two newly connected M6 pins
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,908
+   * - EB6
+     - 32f546c
+     - 48
+     - lane registers with escaped brackets; the same DEF in a scratch folder and in the build
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,908
+   * - S18
+     - 32f546c, build of EB6
+     - 48
+     - make eco-signoff: sign-off of the ECO's configuration 30 passed, failed rebuilt (abstract committed from EB4) and record (no row yet); goals met (cells_added 80, cells_moved 0, nets_rerouted 230, core_clk 320.6 ps and 77.5 ps); stopped after sign-off
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,908
+   * - EB7
+     - ECO stage, scratch folder
+     - 48
+     - hold repair on the base wires found no miss; the routed change missed hold at FF, 10.9 ps at data_phase_word[3]; stage stopped
+     - +37.3 (flow)
+     - 0
+     - +10.9 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,901
+   * - EB8
+     - ECO stage, scratch folder
+     - 48
+     - second round of the flow's hold repair on the extracted wires: 3 buffers, two of them on pass-through inputs at 12.06 ps
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,904
+   * - EB9
+     - 5366902
+     - 48
+     - second round pads the missing input alone: 74 cells added (one hold buffer), 32 changed in master, none moved or removed; release 1.3's layout
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,902
+   * - S21
+     - abf1120 on the build of EB9
+     - 48
+     - sign-off's faults on the ECO's configuration: 8 of 8 caught, the core reset fault by the byte_writes and core_reset runs
+     - not timed
+     -
+     - not timed
+     -
+     -
+     - 31,850
+     - not recorded
 
 Records
 -------
@@ -1180,3 +1348,4 @@ Records
    power
    power_split_s6
    power_split
+   eco_byte_writes
