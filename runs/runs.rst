@@ -16,7 +16,7 @@ clock tree is longer; their slack is the flow's own after the stage's repair. K6
 for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
 sign-off's power or slack check run alone on their build. K25 and K26 did the same from ed1feff and
 cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build, in analysis
-sessions and a rebuild of its views. EB1 to EB9 are runs of the byte-lane ECO's stage on release
+sessions and a rebuild of its views. EB1 to EB10 are runs of the byte-lane ECO's stage on release
 1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
 layout; B2 ran the held bench on the ECO's patched RTL, and S15 to S21 are sign-off runs of the
 ECO's configuration, S19 of both configurations.
@@ -1304,6 +1304,17 @@ ECO's configuration, S19 of both configurations.
      - 5366902
      - 48
      - second round pads the missing input alone: 74 cells added (one hold buffer), 32 changed in master, none moved or removed; release 1.3's layout
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
+     - 31,850
+     - 67,902
+   * - EB10
+     - c489dab, scratch folder
+     - 48
+     - the ECO stage without its unused instance lookup: final DEF and netlist byte for byte those of EB9
      - +37.3 (flow)
      - 0
      - +12.1 (FF, flow)
