@@ -496,8 +496,8 @@ $(ECO_FLOW)/6_final.def: $(ECO_DIR)/stamps/layout
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def scripts/merge_gds.py
 	$(call merge_gds,$(ECO_FLOW))
 
-# Make of the ECO layout's own, which takes its final DEF and GDS as built
-eco_make = $(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
+# Make of the ECO layout's own, which takes its final DEF and GDS and the kit copy as built
+eco_make = $(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds -o $(PLATFORM_DIR)/config.mk
 
 eco-views: $(ECO_FLOW)/6_final.gds
 	$(eco_make) views
@@ -518,8 +518,9 @@ eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/1_synth.v
 	$(eco_make) views || status=1; \
 	$(eco_make) power-sources SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_SOURCES_ARGS=--check || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	mkdir -p $(ECO_FLOW)/figures && $(eco_make) power-split SIGNOFF_REPORTS=$(ECO_REPORTS) RELEASE_RUN="this build" \
-		POWER_SPLIT=$(ECO_FLOW)/figures/power_split.rst || status=1; \
+	mkdir -p $(ECO_FLOW)/figures && python3 scripts/power_split.py --reports $(ECO_REPORTS) \
+		--limits signoff/$(TOP).limits.toml --netlist $(ECO_FLOW)/6_final.v --run "this build" \
+		-o $(ECO_FLOW)/figures/power_split.rst || status=1; \
 	python3 scripts/check_withdrawn.py $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def \
 		$(ECO_FLOW)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(ECO_FLOW)/6_final.v || status=1; \
