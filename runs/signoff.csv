@@ -15,3 +15,19 @@ tile_prescheduler,setup_slack_ns,0.051356
 tile_prescheduler,synth_cells,56453
 tile_prescheduler,timed_endpoints,65302
 tile_prescheduler,wire_length_um,847734
+tile_prescheduler_byte_writes,bench_operand_latency_max,5
+tile_prescheduler_byte_writes,bench_slotted_per_cycle,2
+tile_prescheduler_byte_writes,cell_area_um2,10991.6
+tile_prescheduler_byte_writes,core_area_um2,31850.2
+tile_prescheduler_byte_writes,die_area_um2,33444.2
+tile_prescheduler_byte_writes,die_aspect,1.50018
+tile_prescheduler_byte_writes,excepted_endpoints,400
+tile_prescheduler_byte_writes,exceptions,10
+tile_prescheduler_byte_writes,hold_slack_ns,0.009552
+tile_prescheduler_byte_writes,max_delays_ns,1.176
+tile_prescheduler_byte_writes,period_ns,1.176
+tile_prescheduler_byte_writes,power_mw,103.071
+tile_prescheduler_byte_writes,setup_slack_ns,0.051356
+tile_prescheduler_byte_writes,synth_cells,57572
+tile_prescheduler_byte_writes,timed_endpoints,65318
+tile_prescheduler_byte_writes,wire_length_um,848364
