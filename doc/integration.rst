@@ -503,6 +503,17 @@ case ``tests/cases/withdrawn_macro.v``. The kit copy that the flow uses has no v
 Open items
 ----------
 
+Release 1.3 was signed off in run S19 (``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout, both configurations) and in the release run S20 of the ECO's configuration. For the
+chip, beyond the items of release 1.2 below:
+
+- The abstract's pins ``ahb_haddr[0]`` and ``ahb_hsize[1]`` now carry their own wire's end, as
+  every connected M6 input does (see Changes in release 1.3).
+- A sequence of narrow writes to ``LATENCY`` reaches the core one write at a time. Write the word
+  in one transfer to change every class at once.
+
+For release 1.2:
+
 Run S13 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout) passed every check of the
 sign-off command, the locked limits compared, and every check of the project's own. The release
 run S14 passed with the release bars, the locked limits and the record compared. The pending list

@@ -140,3 +140,62 @@ registers and ports (slack in ps). Every AHB path is on ``fabric_clk`` (2 ns).
 The whole block reads setup +37.3 ps at SS and hold +12.1 ps at FF in the flow's timing, before
 and after the ECO. The lane registers join the clock leaf that clocks ``data_phase_write``, whose
 arrival grew with them and took hold from the leaf's other inputs: that is the miss of EB7.
+
+Sign-off
+--------
+
+The ECO's configuration, ``signoff/tile_prescheduler_byte_writes.toml``, includes the locked
+limits of the block, points at the patched copy (``build/eco/byte_writes/src/design.json``), the
+resynthesized patched RTL as the reference netlist, and the ECO's final DEF and GDS. Its
+``[frozen]`` table starts from release 1.2's final DEF and keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement`` and ``clock_tree``, with the four lane registers, the
+only new clock sinks, excepted. ``netlist``, ``logic`` and ``base_layers`` are left out, because
+the change adds logic and its cells take sites and wires. Its ``[[allow]]`` list of unread inputs
+no longer names ``ahb_haddr[1:0]`` and ``ahb_hsize``. Its goals are the ECO's targets.
+
+.. list-table:: Sign-off's figures of the ECO
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (S14)
+     - release 1.3 (@S20@)
+   * - cells added, removed, changed in master, moved
+     - 
+     - @FROZEN@
+   * - nets rerouted
+     - 
+     - @NETS@
+   * - setup at SS, hold at FF
+     - +51.4 ps, +9.6 ps
+     - @SLACK@
+   * - ``core_clk`` insertion delay and skew at SS
+     - 320.6 ps, 77.5 ps
+     - @CORECLK@
+   * - ``fabric_clk`` insertion delay at SS
+     - 145.5 ps
+     - @FABRIC@
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.88%
+     - @IR@
+   * - power at TT on the workload
+     - 103.1 mW
+     - @POWER@
+   * - placed cells
+     - 67,828
+     - @PLACED@
+
+No cell was removed but decoupling and filler cells, so the record names none.
+
+Not checked, or checked only in part
+------------------------------------
+
+- The abstract's pins ``ahb_haddr[0]`` and ``ahb_hsize[1]`` gain their own wire's end (13 nm past
+  the pin), as every connected M6 input has, so the LEF's shapes of those two pins are not release
+  1.2's. Their rectangles at the die edge and the pin order file are.
+- The team's equivalence checker did not decide the ECO's netlist (run Q1, INCONCLUSIVE twice).
+  The sign-off command's ``equiv`` (against the resynthesized patched RTL) and ``rtl`` (against
+  the patched RTL) pass, and so do its gate-level runs of the patched bench on the final netlist.
+- The bench's W1C-against-report case asks for at least one interrupt while the writes run, not
+  one for each report.
+- The patched bench runs only from the project's root after ``make eco-source``, because its
+  cases are read from the copy.

@@ -18,7 +18,7 @@ sign-off's power or slack check run alone on their build. K25 and K26 did the sa
 cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build, in analysis
 sessions and a rebuild of its views. EB1 to EB10 are runs of the byte-lane ECO's stage on release
 1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
-layout; B2 ran the held bench on the ECO's patched RTL, and S15 to S21 are sign-off runs of the
+layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence checker on the ECO's netlist, and S15 to S21 are sign-off runs of the
 ECO's configuration, S19 of both configurations.
 
 .. list-table::
@@ -1320,6 +1320,17 @@ ECO's configuration, S19 of both configurations.
      - +12.1 (FF, flow)
      - 0
      - 0
+     - 31,850
+     - 67,902
+   * - Q1
+     - abf1120 on the build of EB9
+     - 48
+     - the team's equivalence checker (make eqcheck) on the ECO's final netlist against the patched RTL's reference: INCONCLUSIVE (exit 2) after 13 minutes, no relation found between the registers; again INCONCLUSIVE after 8 minutes with release 1.2's synthesis hints; release 1.2's final netlist against its own reference: EQUIVALENT in half a minute
+     - not timed
+     -
+     - not timed
+     -
+     -
      - 31,850
      - 67,902
    * - S21
