@@ -158,33 +158,48 @@ no longer names ``ahb_haddr[1:0]`` and ``ahb_hsize``. Its goals are the ECO's ta
 
    * - figure
      - release 1.2 (S14)
-     - release 1.3 (@S20@)
+     - release 1.3 (S19)
    * - cells added, removed, changed in master, moved
      - 
-     - @FROZEN@
+     - 74, 0, 32, 0
    * - nets rerouted
      - 
-     - @NETS@
+     - 210
    * - setup at SS, hold at FF
      - +51.4 ps, +9.6 ps
-     - @SLACK@
+     - +51.4 ps, +9.6 ps
    * - ``core_clk`` insertion delay and skew at SS
      - 320.6 ps, 77.5 ps
-     - @CORECLK@
+     - 320.6 ps, 77.5 ps
    * - ``fabric_clk`` insertion delay at SS
      - 145.5 ps
-     - @FABRIC@
+     - 145.9 ps
    * - IR drop, VDD and VSS
      - 1.35%, 1.88%
-     - @IR@
+     - 1.35%, 1.88%
    * - power at TT on the workload
      - 103.1 mW
-     - @POWER@
+     - 103.1 mW, of it 20.33 mW in the logic
    * - placed cells
      - 67,828
-     - @PLACED@
+     - 67,902
 
-No cell was removed but decoupling and filler cells, so the record names none.
+No cell was removed but decoupling and filler cells, so the record names none. Sign-off counts 210
+nets whose wires differ from release 1.2's. The incremental global route took the wires off the 34 nets whose pins
+changed (GRT-1278), the stage took them off the touched nets that still had some (7 in the first
+round, 4 in the second), and
+the new nets were routed anew. The detailed router then cleared its own markers in passes of 29,
+4, 2 and 0 in the first round and 1 and 0 in the second, and may have laid some neighbours again
+in doing so; the record does not split them. In run S19 both configurations ended SIGNOFF PASS.
+The ECO's goals held (cells moved 0 of at most 0, cells added 74 of at most 150, nets rerouted 210
+of at most 400, FF hold +9.6 ps, SS setup +51.4 ps, ``core_clk`` 320.61 ps and 77.49 ps), and
+``[frozen]`` found no change of ports, pins, pin order, outline, placement or clock tree beyond the
+four lane registers. Every own check of the ECO's layout passed (the scan shift of all 16 chains,
+the four-state reset check of the patched RTL and of the final netlist, ``make model-check`` at SS
+and FF with 2 of 4,004 input tables a corner raised, ``make abstract-trial``, the layout check
+with 1,002 data inputs each on one port buffer, the withdrawn-memory check, the SLVT share and the
+feed points) but the power split, whose call in the Makefile split its run name; run by hand on
+S19's reports it passed.
 
 Not checked, or checked only in part
 ------------------------------------

@@ -1344,6 +1344,28 @@ ECO's configuration, S19 of both configurations.
      -
      - 31,850
      - not recorded
+   * - CI11
+     - 232823d
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, the ECO's checks included, passed in 11.1 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
+   * - S19
+     - 31cc2bf, clean checkout
+     - 48
+     - make signoff SIGNOFF_ARGS=--record: release 1.2's layout rebuilt (6_final.def byte for byte that of S13), SIGNOFF PASS (29 passed) and its own checks passed; the ECO built on it (EB9's DEF byte for byte), SIGNOFF PASS on the ECO's configuration (31 passed, goals met: 74 cells added, 0 moved, 210 nets rerouted), own checks passed but the ECO's power split, whose make call split its run name (exit 2 after 112 minutes); that power split run by hand on S19's reports passed (logic 20.328 mW); runs/signoff.csv written
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,902
 
 Records
 -------
