@@ -318,7 +318,8 @@ Every input pin drives one ``BUFx2_ASAP7_75t_R`` port buffer beside the pin and 
 any hold delay lies behind that buffer, so the pin's load is the buffer's input and a short wire.
 The clock inputs drive the root buffer of their tree. The layout check of ``make signoff`` fails
 if an input drives more than its port buffer, or if the buffer stands more than 10 um from the
-pin.
+pin. The table below is release 1.2's, from its SS model. In release 1.3 ``ahb_hsize[2:0]`` and
+``ahb_haddr[1:0]`` load 0.67 to 0.70 fF as well (see Changes in release 1.3).
 
 .. include:: port_loads.rst
 
