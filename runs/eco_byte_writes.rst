@@ -199,7 +199,9 @@ the four-state reset check of the patched RTL and of the final netlist, ``make m
 and FF with 2 of 4,004 input tables a corner raised, ``make abstract-trial``, the layout check
 with 1,002 data inputs each on one port buffer, the withdrawn-memory check, the SLVT share and the
 feed points) but the power split, whose call in the Makefile split its run name; run by hand on
-S19's reports it passed.
+S19's reports it passed. The release run S20 of the ECO's configuration, on commit 079f06d with a copy of
+S19's build, ended SIGNOFF PASS (32 passed) with the release bars, the locked limits, the record
+and all 8 planted faults, and gave the same figures.
 
 Not checked, or checked only in part
 ------------------------------------

@@ -19,7 +19,7 @@ cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build
 sessions and a rebuild of its views. EB1 to EB10 are runs of the byte-lane ECO's stage on release
 1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
 layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence checker on the ECO's netlist, and S15 to S21 are sign-off runs of the
-ECO's configuration, S19 of both configurations.
+ECO's configuration, S19 of both configurations and S20 its release run.
 
 .. list-table::
    :header-rows: 1
@@ -1366,6 +1366,28 @@ ECO's configuration, S19 of both configurations.
      - 0 outside the stock rules
      - 31,850
      - 67,902
+   * - S20
+     - 079f06d, build of S19 copied
+     - 48
+     - signoff run of the ECO's configuration with --release, SIGNOFF PASS (32 passed) with the locked limits (0 of 17 files changed), the record (18 of 18) and 8 of 8 faults; release 1.3; 45.8 minutes; figures equal to S19's
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,902
+   * - CI12
+     - 079f06d
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, the ECO's checks included, passed in 11.3 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
