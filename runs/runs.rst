@@ -1388,6 +1388,17 @@ ECO's configuration, S19 of both configurations and S20 its release run.
      - not routed
      - 31,850
      - not recorded
+   * - CI13
+     - a3678f6
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 10.1 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
