@@ -18,7 +18,7 @@ sign-off's power or slack check run alone on their build. K25 and K26 did the sa
 cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build, in analysis
 sessions and a rebuild of its views. EB1 to EB10 are runs of the byte-lane ECO's stage on release
 1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
-layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence checker on the ECO's netlist, and S15 to S21 are sign-off runs of the
+layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence checker on the ECO's netlist, and S15 to S22 are sign-off runs of the
 ECO's configuration, S19 of both configurations and S20 its release run.
 
 .. list-table::
@@ -1399,6 +1399,17 @@ ECO's configuration, S19 of both configurations and S20 its release run.
      - not routed
      - 31,850
      - not recorded
+   * - S22
+     - 14398ae, S19's checkout and build
+     - 48
+     - make eco-signoff: the ECO stage repeated (its script changed in c489dab; final DEF byte for byte EB9's as in EB10), views rebuilt, SIGNOFF PASS on the ECO's configuration (32 passed, the record compared), and every own check of the ECO's layout passed, the power split included; exit 0 after 46 minutes
+     - +51.4 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 67,902
 
 Records
 -------
