@@ -481,8 +481,7 @@ legalize_new_cells
 # buffer at a time, each beside its input, until every end meets the margin at both corners.
 proc pad_hold_misses {} {
     global block dbu movable added_cells eco_hold_margin eco_prefix
-    set padded 0
-    for {set pass 0} {$pass < 4} {incr pass} {
+    for {set pass 0} {1} {incr pass} {
         set misses {}
         foreach corner {slow fast} {
             foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_margin \
@@ -491,7 +490,10 @@ proc pad_hold_misses {} {
             }
         }
         if {![dict size $misses]} {
-            break
+            return
+        }
+        if {$pass == 4} {
+            error "eco: hold still misses after four buffers an input: [dict keys $misses]"
         }
         dict for {pin_name pin} $misses {
             set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
@@ -501,13 +503,8 @@ proc pad_hold_misses {} {
             lappend movable [$buffer getName]
             lappend added_cells $buffer
             puts "eco: hold buffer [$buffer getName] at $pin_name"
-            incr padded
         }
     }
-    if {$pass == 4} {
-        error "eco: hold still misses after four buffers an input"
-    }
-    return $padded
 }
 
 # Cells added, removed, changed in master and moved between two states, and the nets that they touch
