@@ -321,8 +321,9 @@ power_sources = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def -
 # Power by cell group from the power report of a finished sign-off run of this layout
 # RELEASE_RUN names the run, as for the release figures.
 POWER_SPLIT ?= runs/power_split.rst
-power_split = python3 scripts/power_split.py --reports $(SIGNOFF_REPORTS) --limits signoff/$(TOP).limits.toml \
-	--netlist $(FLOW_DIR)/6_final.v
+power_split_of = python3 scripts/power_split.py --reports $(1) --limits signoff/$(TOP).limits.toml \
+	--netlist $(2)/6_final.v
+power_split = $(call power_split_of,$(SIGNOFF_REPORTS),$(FLOW_DIR))
 
 .PHONY: power-split
 power-split:
@@ -518,8 +519,7 @@ eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/1_synth.v
 	$(eco_make) views || status=1; \
 	$(eco_make) power-sources SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_SOURCES_ARGS=--check || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	mkdir -p $(ECO_FLOW)/figures && python3 scripts/power_split.py --reports $(ECO_REPORTS) \
-		--limits signoff/$(TOP).limits.toml --netlist $(ECO_FLOW)/6_final.v --run "this build" \
+	mkdir -p $(ECO_FLOW)/figures && $(call power_split_of,$(ECO_REPORTS),$(ECO_FLOW)) --run "this build" \
 		-o $(ECO_FLOW)/figures/power_split.rst || status=1; \
 	python3 scripts/check_withdrawn.py $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def \
 		$(ECO_FLOW)/6_final.gds || status=1; \
