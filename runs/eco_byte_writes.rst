@@ -1,5 +1,5 @@
-EB1 to EB9: byte-lane register writes as an ECO on release 1.2
-===============================================================
+EB1 to EB11: byte-lane register writes as an ECO on release 1.2
+================================================================
 
 Release 1.3 makes a write of 8, 16 or 32 bits to ``CONTROL``, ``LATENCY`` or ``STATUS`` change only
 the bytes of its active lanes, answers an illegal size or alignment OKAY without writing, and reads
@@ -104,6 +104,10 @@ Runs on the way
    * - EB9
      - One buffer at ``data_phase_word[3]``; hold at FF 12.1 ps, as on release 1.2. This is the
        layout of release 1.3.
+     -
+   * - EB10, EB11
+     - The stage without an unused procedure (EB10), and with its hold padding timed once more
+       after its last pass (EB11): final DEF and netlist byte for byte those of EB9.
      -
 
 Timing at the changed paths
@@ -216,3 +220,7 @@ Not checked, or checked only in part
   one for each report.
 - The patched bench runs only from the project's root after ``make eco-source``, because its
   cases are read from the copy.
+- The stage's procedures that record cell states, measure the layout, find the touched nets and
+  route them repeat those of the base layout's repair stage (``flow/eco.tcl``), because ``flow/``
+  stays as in release 1.2 and can't take a shared file. In its second round the stage clears the
+  fill around every new cell again, not only around the new hold buffer.

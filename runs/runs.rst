@@ -16,7 +16,7 @@ clock tree is longer; their slack is the flow's own after the stage's repair. K6
 for release 1.2, some of them to GDS, where the slack is the flow's own on the final layout, and some with
 sign-off's power or slack check run alone on their build. K25 and K26 did the same from ed1feff and
 cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build, in analysis
-sessions and a rebuild of its views. EB1 to EB10 are runs of the byte-lane ECO's stage on release
+sessions and a rebuild of its views. EB1 to EB11 are runs of the byte-lane ECO's stage on release
 1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
 layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence checker on the ECO's netlist, and S15 to S22 are sign-off runs of the
 ECO's configuration, S19 of both configurations and S20 its release run.
@@ -1408,6 +1408,17 @@ ECO's configuration, S19 of both configurations and S20 its release run.
      - +9.6 (FF, sign-off)
      - 0
      - 0 outside the stock rules
+     - 31,850
+     - 67,902
+   * - EB11
+     - the hold padding fix after 2271099, scratch folder
+     - 48
+     - the ECO stage with its hold padding rechecked after the last pass: final DEF and netlist byte for byte those of EB9
+     - +37.3 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0
      - 31,850
      - 67,902
 
