@@ -1421,6 +1421,17 @@ ECO's configuration, S19 of both configurations and S20 its release run.
      - 0
      - 31,850
      - 67,902
+   * - CI14
+     - 9eb7a0e
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, passed in 9.9 minutes
+     - placement only
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,850
+     - not recorded
 
 Records
 -------
