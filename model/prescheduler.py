@@ -11,6 +11,7 @@ TAGS = 32
 ENGINE_DELAY = 5
 RESET_LATENCY = 0x20181008
 DEFAULT_DEPTH = 48
+BLOCK_ID = 0x4D495132
 
 
 def field_bits(value, high, low):
@@ -469,6 +470,107 @@ def simulate_file(segments, depth=DEFAULT_DEPTH):
     return results
 
 
+# Registers
+
+ID = 0x00
+CONTROL = 0x04
+LATENCY = 0x08
+STATUS = 0x0C
+LATE_COUNT = 0x10
+DUPLICATE_COUNT = 0x14
+DEPTH = 0x18
+
+
+def byte_lanes(address, size):
+    offset = address & 3
+    if size == 0:
+        return 1 << offset
+    if size == 1 and offset in (0, 2):
+        return 0x3 << offset
+    if size == 2 and offset == 0:
+        return 0xF
+    return 0
+
+
+def merge_bytes(old, new, lanes):
+    for lane in range(4):
+        if lanes >> lane & 1:
+            mask = 0xFF << (8 * lane)
+            old = (old & ~mask) | (new & mask)
+    return old
+
+
+class Registers:
+
+    def __init__(self, depth=DEFAULT_DEPTH):
+        self.depth = depth
+        self.reset()
+
+    def reset(self):
+        self.control = 0
+        self.latency = RESET_LATENCY
+        self.late = False
+        self.duplicate = False
+        self.late_count = 0
+        self.duplicate_count = 0
+        self.applied_latency = None
+
+    def step(self, write=None, report=None):
+        # Take the report's sets first, because a set wins over a W1C of the same cycle.
+        late_set = duplicate_set = False
+        if report is not None:
+            late, duplicate, applied = report
+            late_set = late != self.late_count and late != 0
+            duplicate_set = duplicate != self.duplicate_count and duplicate != 0
+            self.late_count, self.duplicate_count, self.applied_latency = late, duplicate, applied
+        if write is not None:
+            self.write(*write)
+        self.late = self.late or late_set
+        self.duplicate = self.duplicate or duplicate_set
+
+    def write(self, address, size, data):
+        lanes = byte_lanes(address, size)
+        word = address & 0xFC
+        if word == CONTROL and lanes & 1:
+            self.control = data & 0x3
+        elif word == LATENCY:
+            self.latency = merge_bytes(self.latency, data, lanes)
+        elif word == STATUS and lanes & 1:
+            self.late = self.late and not data & 0x2
+            self.duplicate = self.duplicate and not data & 0x4
+
+    def read(self, address):
+        word = address & 0xFC
+        current = self.applied_latency == self.latency
+        values = {
+            ID: BLOCK_ID,
+            CONTROL: self.control,
+            LATENCY: self.latency,
+            STATUS: int(current) | int(self.late) << 1 | int(self.duplicate) << 2,
+            LATE_COUNT: self.late_count,
+            DUPLICATE_COUNT: self.duplicate_count,
+            DEPTH: self.depth,
+        }
+        return values.get(word, 0)
+
+    @property
+    def irq(self):
+        return (self.late and self.control & 1) or (self.duplicate and self.control >> 1 & 1)
+
+
+def replay_transfers(transfers, depth=DEFAULT_DEPTH):
+    registers = Registers(depth)
+    misses = []
+    for kind, address, size, data, mask in transfers:
+        if kind == "write":
+            registers.step(write=(address, size, data))
+        else:
+            value = registers.read(address)
+            if value & mask != data & mask:
+                misses.append((address, size, value, data, mask))
+    return misses
+
+
 # Case files
 
 def hex128(value):
@@ -496,6 +598,33 @@ def format_segment(segment, result):
         lines.append(f"release {cycle} {tag}")
     lines.append("end")
     return lines
+
+
+def format_transfer(kind, address, size, data, mask):
+    if kind == "write":
+        return f"ahb write {address:08x} {size} {data:08x}"
+    return f"ahb read {address:08x} {size} {data:08x} {mask:08x}"
+
+
+def read_transfers(path):
+    transfers = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] != "ahb":
+                continue
+            try:
+                kind = words[1]
+                if kind == "write" and len(words) == 5:
+                    transfers.append((kind, int(words[2], 16), int(words[3]), int(words[4], 16), 0))
+                elif kind == "read" and len(words) == 6:
+                    transfers.append((kind, int(words[2], 16), int(words[3]), int(words[4], 16),
+                                      int(words[5], 16)))
+                else:
+                    raise ValueError(f"unknown transfer {kind}")
+            except (IndexError, ValueError) as error:
+                raise ValueError(f"{path}:{number}: cannot parse '{line.strip()}' ({error})")
+    return transfers
 
 
 def read_case(path):
@@ -535,6 +664,8 @@ def read_case(path):
                     events["release"].append((int(args[0]), int(args[1])))
                 elif record == "end":
                     segment = None
+                elif record == "ahb" and segment is None:
+                    continue
                 else:
                     raise ValueError(f"unknown record {record}")
             except (IndexError, ValueError, AttributeError) as error:
@@ -557,6 +688,12 @@ def main():
 
     failures = 0
     for path in args.cases:
+        transfers = read_transfers(path)
+        if transfers:
+            misses = replay_transfers(transfers, args.depth)
+            failures += len(misses)
+            status = "agrees" if not misses else f"DIFFERS at {len(misses)} reads, first {misses[0]}"
+            print(f"{path}: {len(transfers)} register transfers: {status}")
         segments, expected = read_case(path)
         results = simulate_file(segments, args.depth)
         for segment, events, result in zip(segments, expected, results):

@@ -11,6 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import prescheduler
 from prescheduler import Beat, Segment, fill_bits, mopa_bits, simulate, simulate_file, read_case
+from prescheduler import (BLOCK_ID, CONTROL, LATENCY, RESET_LATENCY, STATUS, Registers, byte_lanes,
+                          read_transfers, replay_transfers)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ROW_A = 0x020
@@ -134,7 +136,83 @@ class ReaderRule(unittest.TestCase):
                 self.check_readers()
 
 
+class ByteLanes(unittest.TestCase):
+
+    def test_lanes_follow_size_and_address(self):
+        self.assertEqual([byte_lanes(offset, 0) for offset in range(4)], [0x1, 0x2, 0x4, 0x8])
+        self.assertEqual([byte_lanes(offset, 1) for offset in range(4)], [0x3, 0, 0xC, 0])
+        self.assertEqual([byte_lanes(offset, 2) for offset in range(4)], [0xF, 0, 0, 0])
+        self.assertEqual([byte_lanes(0, size) for size in range(3, 8)], [0] * 5)
+
+    def test_narrow_writes_keep_other_bytes(self):
+        registers = Registers()
+        registers.write(LATENCY + 1, 0, 0xAABBCCDD)
+        self.assertEqual(registers.read(LATENCY), 0x2018CC08)
+        registers.write(LATENCY + 2, 1, 0x11223344)
+        self.assertEqual(registers.read(LATENCY), 0x1122CC08)
+        registers.write(LATENCY, 2, 0x01020304)
+        self.assertEqual(registers.read(LATENCY), 0x01020304)
+
+    def test_control_takes_byte_zero_only(self):
+        registers = Registers()
+        registers.write(CONTROL + 2, 1, 0xFFFFFFFF)
+        registers.write(CONTROL + 1, 0, 0xFFFFFFFF)
+        self.assertEqual(registers.read(CONTROL), 0)
+        registers.write(CONTROL, 0, 0xFFFFFF02)
+        self.assertEqual(registers.read(CONTROL), 2)
+
+    def test_illegal_transfers_change_nothing(self):
+        registers = Registers()
+        for offset, size in [(0, 3), (0, 7), (1, 1), (3, 1), (2, 2)]:
+            registers.write(LATENCY + offset, size, 0)
+            registers.write(CONTROL + offset, size, 0xFFFFFFFF)
+        self.assertEqual(registers.read(LATENCY), RESET_LATENCY)
+        self.assertEqual(registers.read(CONTROL), 0)
+
+    def test_reads_return_the_whole_word(self):
+        registers = Registers()
+        self.assertEqual(registers.read(3), BLOCK_ID)
+        self.assertEqual(BLOCK_ID, 0x4D495132)
+        self.assertEqual(registers.read(LATENCY + 2), RESET_LATENCY)
+
+    def test_w1c_clears_active_lanes_only(self):
+        registers = Registers()
+        registers.step(report=(1, 1, RESET_LATENCY))
+        self.assertEqual(registers.read(STATUS), 0x7)
+        registers.write(STATUS + 1, 0, 0xFFFFFFFF)
+        registers.write(STATUS + 2, 1, 0xFFFFFFFF)
+        registers.write(STATUS + 2, 2, 0xFFFFFFFF)
+        self.assertEqual(registers.read(STATUS), 0x7)
+        registers.write(STATUS, 0, 0xFFFFFF02)
+        self.assertEqual(registers.read(STATUS), 0x5)
+
+    def test_set_wins_over_a_clear_of_the_same_cycle(self):
+        registers = Registers()
+        registers.step(write=(STATUS, 0, 0x06), report=(0, 1, RESET_LATENCY))
+        self.assertEqual(registers.read(STATUS) & 0x6, 0x4)
+        registers.step(write=(STATUS, 0, 0x06), report=(0, 1, RESET_LATENCY))
+        self.assertEqual(registers.read(STATUS) & 0x6, 0)
+
+    def test_wrong_lanes_are_caught(self):
+        transfers = read_transfers(CASES / "byte_writes.txt")
+        swapped = {0x2: 0x4, 0x4: 0x2}
+        with mock.patch.object(prescheduler, "byte_lanes",
+                               lambda address, size: swapped.get(byte_lanes(address, size),
+                                                                 byte_lanes(address, size))):
+            self.assertTrue(replay_transfers(transfers))
+
+
 class CaseFiles(unittest.TestCase):
+
+    def test_register_transfers_agree_with_the_model(self):
+        paths = sorted(CASES.glob("*.txt"))
+        counted = 0
+        for path in paths:
+            with self.subTest(case=path.name):
+                transfers = read_transfers(path)
+                counted += len(transfers)
+                self.assertEqual(replay_transfers(transfers), [])
+        self.assertTrue(counted, "no case file holds register transfers")
 
     def test_case_files_agree_with_the_model(self):
         paths = sorted(CASES.glob("*.txt"))
