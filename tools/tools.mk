@@ -27,7 +27,7 @@ define run_equivalence
 	cp $(FLOW_DIR)/1_synth_ref.v.boxes $(EQ_WORK)/in/ref.v.boxes
 	python3 scripts/remove_ports.py $(1) $(EQ_WORK)/in/net.v --port scan_out
 	cp -r $(FLOW_DIR)/1_synth_stages $(EQ_WORK)/in/stages
-	libs=$$(for lib in $(SYNTH_LIBS); do printf "'%s', " "$$(realpath $$lib)"; done) && \
+	libs=$$(for lib in $(SLOW_LIBS); do printf "'%s', " "$$(realpath $$lib)"; done) && \
 		golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLOW_DIR)/1_synth_ref.v.findings && echo dont_care || echo free) && \
 		sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
 		tools/eqcheck_job.yaml > $(EQ_WORK)/job.yaml
@@ -46,18 +46,17 @@ run_reset_check_netlist = poppy sim -f $(1) --top reset_unknown_tb --seed 1 -nos
 # Four-state scan shift of a netlist with cell models and no timing
 run_scan_sim = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
-# Layout session of a script outside the flow folder, logged to file $(2)
-run_layout_script = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1)
-
 # Layout session with its log in a folder of its own, for scripts that read no stage of the block
 run_layout_in = laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2)/$(1).log flow/$(1).tcl
 
-# Layout session of one corner (ss or ff), which the script reads from VIEW_CORNER
-run_layout_corner = VIEW_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/logs/$(1)_$(2).log flow/$(1).tcl
+# Layout session of one corner (ss or ff), which the script reads from VIEW_CORNER; $(3) tags the log name
+run_layout_corner = VIEW_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLOW_DIR)/logs/$(1)_$(2)$(3).log \
+	flow/$(1).tcl
 
 # Layout session of one mode (func or shift) and corner, which the script reads from VIEW_MODE and VIEW_CORNER
+# $(4) tags the log name.
 run_layout_mode_corner = VIEW_MODE=$(2) VIEW_CORNER=$(3) laypnr -threads $(THREADS) -no_init -no_splash -exit \
-	-log $(FLOW_DIR)/logs/$(1)_$(2)_$(3).log flow/$(1).tcl
+	-log $(FLOW_DIR)/logs/$(1)_$(2)_$(3)$(4).log flow/$(1).tcl
 
 # Timing session of one sign-off corner (SS, TT or FF), which the script reads from TIMING_CORNER, logged into folder $(3)
 run_timing_corner = TIMING_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(3)/$(1)_$(2).log flow/$(1).tcl
