@@ -1,4 +1,5 @@
-# Tile prescheduler, functional mode
+# Tile prescheduler, functional mode, 850 MHz grade
+# Written by scripts/grade_files.py from constraints/grades.toml and constraints/templates/func.sdc.in; edit those, not this file.
 
 # core_clk, 850 MHz
 create_clock -name core_clk -period 1176 [get_ports core_clk]
@@ -44,6 +45,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Port budgets from the mean clock arrival at the registers
+# The core-clock budgets are the specification's absolute external delays at every grade, because the chip keeps the
+# block's slot, its neighbours and their wires; only the reset and scan ports below follow the grade's period.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]

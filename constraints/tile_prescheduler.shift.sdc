@@ -1,4 +1,5 @@
-# Tile prescheduler, scan shift mode
+# Tile prescheduler, scan shift mode, 850 MHz grade
+# Written by scripts/grade_files.py from constraints/grades.toml and constraints/templates/shift.sdc.in; edit those, not this file.
 
 # core_clk, 100 MHz shift
 create_clock -name core_clk -period 10000 [get_ports core_clk]
