@@ -11,8 +11,12 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["to
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeram_256x64 fakeregfile_64x64
 CALENDAR_DEPTH ?=
-SDC_FUNC := constraints/$(TOP).func.sdc
-SDC_SHIFT := constraints/$(TOP).shift.sdc
+# Speed grade whose constraints the layout is built to, from constraints/grades.toml: 950 or 850
+# The layout is built at 950 MHz and signed off at both grades.
+GRADE ?= 950
+GRADE_SUFFIX = $(if $(filter 850,$(GRADE)),,_$(GRADE))
+SDC_FUNC = constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
+SDC_SHIFT = constraints/$(TOP)$(GRADE_SUFFIX).shift.sdc
 SIGNOFF_DIR := /opt/signoff
 
 # Kit
@@ -21,12 +25,16 @@ PLATFORM_DIR := build/platform/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 CELL_VIEWS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
 	SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
-VT_FLAVORS ?= RVT LVT
-SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_VIEWS))))
-SYNTH_LIBS := $(SS_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# Synthesis maps to RVT and LVT. The layout loads SLVT as well, which timing repair takes only at ends that miss.
+VT_FLAVORS ?= RVT LVT SLVT
+SYNTH_VT_FLAVORS ?= RVT LVT
+vt_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_VIEWS))))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SS_LIBS := $(call vt_libs,$(VT_FLAVORS))
+SYNTH_LIBS := $(call vt_libs,$(SYNTH_VT_FLAVORS)) $(MACRO_LIBS)
 # The memories have one view, which serves both corners
-SLOW_LIBS := $(SYNTH_LIBS)
-FAST_LIBS := $(subst _SS_,_FF_,$(SS_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SLOW_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+FAST_LIBS := $(subst _SS_,_FF_,$(SS_LIBS)) $(MACRO_LIBS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -42,7 +50,7 @@ FLOW_DIR ?= build/flow
 SYNTH_DIR := $(FLOW_DIR)
 STAMP_DIR := $(FLOW_DIR)/stamps
 
-export TOP RTL_FILES MACROS CALENDAR_DEPTH SDC_FUNC SDC_SHIFT SIGNOFF_DIR THREADS
+export TOP RTL_FILES MACROS CALENDAR_DEPTH SDC_FUNC SDC_SHIFT SIGNOFF_DIR THREADS VT_FLAVORS
 export PLATFORM_DIR SYNTH_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_DIR SYNTH_DIR
 export SDC_FILE := $(SDC_FUNC)
 
@@ -70,7 +78,7 @@ $(PLATFORM_DIR)/config.mk: $(STAMP_DIR)/platform
 synth: $(FLOW_DIR)/1_synth.v
 
 $(STAMP_DIR)/synth: $(STAMP_DIR)/platform FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(SYNTH_VT_FLAVORS))
 
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(FLOW_DIR)/logs
@@ -88,7 +96,7 @@ SIZE_TABLE ?= runs/size_by_unit.rst
 synth-units: $(SIZE_TABLE)
 
 $(STAMP_DIR)/synth_units: $(STAMP_DIR)/platform FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(SYNTH_VT_FLAVORS))
 
 $(UNITS_DIR)/1_synth.v: $(STAMP_DIR)/synth_units | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(UNITS_DIR)/logs
@@ -106,7 +114,7 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/ma
 	flow/power_grid.tcl flow/scan_swap.tcl flow/checks.tcl
 
 $(STAMP_DIR)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$(FLOW_DIR)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(STAMP_DIR)/platform,$(LAYOUT_VERSION))
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(STAMP_DIR)/platform,$(LAYOUT_VERSION) $(VT_FLAVORS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -186,8 +194,15 @@ MODEL_CHECK_DIR := $(FLOW_DIR)/model_check
 VIEW_CHECK_DIR := $(FLOW_DIR)/view_check
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins.csv \
-	$(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef $(foreach mode,$(VIEW_MODES),.$(mode).$(corner).sdc)))
+# Both grades' constraint views are handed off: tile_prescheduler_950.func.ss.sdc for 950 MHz, tile_prescheduler.func.ss.sdc
+# for 850 MHz, and so on.
+VIEW_GRADES := 950 850
+grade_suffix = $(if $(filter 850,$(1)),,_$(1))
+grade_sdc = constraints/$(TOP)$(call grade_suffix,$(1)).$(2).sdc
+VIEW_SDC_FILES := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(VIEWS_DIR)/$(TOP)$(call grade_suffix,$(grade)).$(mode).$(corner).sdc)))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .pins.csv $(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef)) \
+	$(VIEW_SDC_FILES)
 export VIEWS_DIR VIEWS_SDC MODEL_CHECK_DIR VIEW_CHECK_DIR
 
 .PHONY: views model-check edge-order
@@ -204,11 +219,13 @@ $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
 	cp $(FLOW_DIR)/6_final.v $@
 	python3 scripts/check_withdrawn.py $@
 
-# Abstract with pins, obstructions and supply pins, held to the final DEF
+# Abstract with pins, obstructions and supply pins, held to the final DEF and to the committed pin rectangles at the die
+# edge, which every release keeps
 $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/abstract.tcl scripts/check_abstract.py
 	@mkdir -p $(@D)
 	$(call run_layout,abstract)
 	python3 scripts/check_abstract.py --lef $@ --def $< --top $(TOP)
+	python3 scripts/lef_edge_pins.py --lef $@ --reference views/$(TOP).lef
 
 # Trial of the abstract in a small top: two copies stacked, joined, routed and fed from a top grid
 # It reads only the abstract and the technology LEF.
@@ -252,35 +269,47 @@ $(VIEWS_DIR)/$(TOP).%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(FLOW_DIR)/6_final.def $(
 		--margins $(VIEW_CHECK_DIR)/$(TOP).$*.margins.tsv -o $(VIEWS_DIR)/$(TOP).$*.lib \
 		| tee $(VIEW_CHECK_DIR)/$(TOP).$*.correction.txt
 
-# Constraints of one mode and corner (stem func.ss and so on) with every port budget a number
+# Constraints of one grade, mode and corner with every port budget a number
 # Each view is written from the block's own session, then read in a session of the corner's Liberty, the delivered
 # netlist and parasitics alone, where every port must carry the budgets, clocks and case analysis of the block.
-$(VIEWS_DIR)/$(TOP).%.sdc: $(FLOW_DIR)/6_final.def $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP).v \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef) flow/views_sdc.tcl flow/sdc_check.tcl \
-		scripts/compare_sdc.py
+define view_sdc_rule
+$(VIEWS_DIR)/$(TOP)$(call grade_suffix,$(1)).%.sdc: $(FLOW_DIR)/6_final.def $(call grade_sdc,$(1),func) \
+		$(call grade_sdc,$(1),shift) $(VIEWS_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef) \
+		flow/views_sdc.tcl flow/sdc_check.tcl scripts/compare_sdc.py
 	@mkdir -p $(VIEW_CHECK_DIR)
-	$(call run_layout_mode_corner,views_sdc,$(basename $*),$(subst .,,$(suffix $*)))
-	$(call run_layout_mode_corner,sdc_check,$(basename $*),$(subst .,,$(suffix $*)))
-	python3 scripts/compare_sdc.py --name '$(subst ., ,$*)' --view $@ --ports $(VIEW_CHECK_DIR)/$(TOP).$*.ports \
-		--block $(VIEW_CHECK_DIR)/$(TOP).$*.block.sdc --arrivals $(VIEW_CHECK_DIR)/$(TOP).$*.arrivals \
-		--loaded $(VIEW_CHECK_DIR)/$(TOP).$*.loaded.sdc
+	SDC_FUNC=$(call grade_sdc,$(1),func) SDC_SHIFT=$(call grade_sdc,$(1),shift) VIEW_SDC_NAME=$(TOP)$(call grade_suffix,$(1)) \
+		$$(call run_layout_mode_corner,views_sdc,$$(basename $$*),$$(subst .,,$$(suffix $$*)),_$(1))
+	VIEW_SDC_NAME=$(TOP)$(call grade_suffix,$(1)) \
+		$$(call run_layout_mode_corner,sdc_check,$$(basename $$*),$$(subst .,,$$(suffix $$*)),_$(1))
+	python3 scripts/compare_sdc.py --name '$(1) $$(subst ., ,$$*)' --view $$@ \
+		--ports $(VIEW_CHECK_DIR)/$(TOP)$(call grade_suffix,$(1)).$$*.ports \
+		--block $(VIEW_CHECK_DIR)/$(TOP)$(call grade_suffix,$(1)).$$*.block.sdc \
+		--arrivals $(VIEW_CHECK_DIR)/$(TOP)$(call grade_suffix,$(1)).$$*.arrivals \
+		--loaded $(VIEW_CHECK_DIR)/$(TOP)$(call grade_suffix,$(1)).$$*.loaded.sdc
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc_rule,$(grade))))
 
-# Models in a wrapper against the block's own port timing, one corner at a time
+# Models in a wrapper against the block's own port timing, one corner at a time, with each grade's constraints
+# One model a corner serves both grades, so each grade's check reads the same models.
+define model_check_grade
+	@mkdir -p $(MODEL_CHECK_DIR)_$(1)
+	$(foreach corner,$(VIEW_CORNERS),SDC_FUNC=$(call grade_sdc,$(1),func) MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)_$(1) \
+		$(call run_layout_corner,block_ports,$(corner),_$(1)) && \
+		SDC_FUNC=$(call grade_sdc,$(1),func) MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)_$(1) \
+		$(call run_layout_corner,model_check,$(corner),_$(1)) &&) true
+endef
+
 model-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
-	@mkdir -p $(MODEL_CHECK_DIR)
-	$(call run_layout_corner,block_ports,ss)
-	$(call run_layout_corner,model_check,ss)
-	$(call run_layout_corner,block_ports,ff)
-	$(call run_layout_corner,model_check,ff)
+	$(foreach grade,$(VIEW_GRADES),$(call model_check_grade,$(grade)))
 
 # Release figures from a finished sign-off run of this layout
 # RELEASE_RUN names the run whose report folder SIGNOFF_REPORTS holds. The targets read the final database and the
 # views without rebuilding them, so they never start a layout stage.
-SIGNOFF_REPORTS ?= build/signoff/$(TOP)
+SIGNOFF_REPORTS ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
 RELEASE_RUN ?=
 FIGURES_DIR ?= $(FLOW_DIR)/figures
 FIGURE_CORNERS := SS TT FF
-TYPICAL_LIBS := $(subst _SS_,_TT_,$(SS_LIBS)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
 RELEASE_FIGURES ?= runs/release_figures.rst
 PORT_LOADS ?= doc/port_loads.rst
 export SIGNOFF_REPORTS FIGURES_DIR TYPICAL_LIBS
@@ -314,16 +343,17 @@ release-figures: fresh-port-loads
 # Supply feed points of the sign-off configuration, from the final DEF
 # The chip's straps above M9 are assumed to run east to west with each rail every 21.6 um, VDD from 5.4 um and VSS
 # from 16.2 um above the die's lower edge.
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-power_sources = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --toml $(SIGNOFF_CONFIG) \
+SIGNOFF_CONFIG ?= signoff/$(TOP)$(GRADE_SUFFIX).toml
+power_sources_of = python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --toml $(1) \
 	--pitch 21.6 --net VDD 5.4 --net VSS 16.2
+power_sources = $(call power_sources_of,$(SIGNOFF_CONFIG))
 
 # Power by cell group from the power report of a finished sign-off run of this layout
 # RELEASE_RUN names the run, as for the release figures.
 POWER_SPLIT ?= runs/power_split.rst
-power_split_of = python3 scripts/power_split.py --reports $(1) --limits signoff/$(TOP).limits.toml \
+power_split_of = python3 scripts/power_split.py --reports $(1) --limits signoff/$(TOP)$(call grade_suffix,$(3)).limits.toml \
 	--netlist $(2)/6_final.v
-power_split = $(call power_split_of,$(SIGNOFF_REPORTS),$(FLOW_DIR))
+power_split = $(call power_split_of,$(SIGNOFF_REPORTS),$(FLOW_DIR),$(GRADE))
 
 .PHONY: power-split
 power-split:
@@ -353,24 +383,22 @@ eqcheck: $(FLOW_DIR)/3_place.odb
 
 # Constraints and taps before routing
 early: $(FLOW_DIR)/3_place.odb
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP)_950.toml --early $(FLOW_DIR)/3_place.def
 
 # Checks of every landing
 ci:
+	python3 scripts/grade_files.py --check
 	python3 -m unittest discover -s model
 	$(MAKE) reset-check
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP)_950.toml --only lock,design,bench,coverage,mutants,faults \
+		--out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) eqcheck
-	$(MAKE) eco-source
-	python3 -m unittest discover -s $(ECO_SOURCE)/model
-	$(MAKE) reset-check RESET_CHECK_SOURCE=$(ECO_SOURCE) RESET_CHECK_DIR=$(ECO_DIR)/reset_check
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_eco
 
 # Control outputs known after reset, in a four-state simulation of the RTL
-# RESET_CHECK_SOURCE names another copy of the sources, such as an ECO's, and RESET_CHECK_DIR its work folder.
+# RESET_CHECK_SOURCE names another copy of the sources, and RESET_CHECK_DIR its work folder.
 RESET_CHECK_SOURCE ?= .
 RESET_CHECK_DIR ?= build/reset_check
 RESET_CHECK_FILES := $(addprefix $(RESET_CHECK_SOURCE)/,$(RTL_FILES) sim/fakeram_256x64.v sim/fakeregfile_64x64.v \
@@ -417,16 +445,23 @@ picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_FILE=$(abspath $(FLOW_DIR))/final.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Whole sign-off run on the final layout, then the project's own checks of the same build, then both for the ECO
-# Every check runs even when an earlier one fails, and the target fails if any of them did.
+# Whole sign-off runs of the final layout at both grades, then the project's own checks of the same build
+# Every check runs even when an earlier one fails, and the target fails if any of them did. The power split reads the
+# 950 MHz run, whose clock is the faster one.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from a run that passes.
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := signoff/$(TOP)_950.toml signoff/$(TOP).toml
+REPORTS_950 := build/signoff/$(TOP)_950
 
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
-	$(power_sources) --check || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	mkdir -p $(FIGURES_DIR) && $(power_split) --run "this build" -o $(FIGURES_DIR)/power_split.rst || status=1; \
+	python3 scripts/grade_files.py --check || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(call power_sources_of,$$config) --check || status=1; \
+		signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	mkdir -p $(FIGURES_DIR) && $(call power_split_of,$(REPORTS_950),$(FLOW_DIR),950) --run "this build" \
+		-o $(FIGURES_DIR)/power_split.rst || status=1; \
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
@@ -434,106 +469,10 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	$(MAKE) reset-check-netlist NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) model-check || status=1; \
+	$(MAKE) abstract-trial || status=1; \
 	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
-
-# Functional ECO on the final layout: patched sources, reference netlist, layout and views
-# The frozen sources, constraints and flow stay as they are, so that the base layout above still rebuilds. The ECO's
-# patches are applied to a copy, and the ECO stage edits the base layout's final database in BASE_FLOW_DIR.
-ECO := byte_writes
-ECO_PATCHES := eco/$(ECO)
-ECO_DIR := build/eco/$(ECO)
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_FROZEN_FILES = $(shell find rtl tb model tests/cases sim -type f | sort) design.json
-BASE_FLOW_DIR := build/flow
-BASE_STAMP_DIR := $(BASE_FLOW_DIR)/stamps
-ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
-ECO_REPORTS := build/signoff/$(TOP)_$(ECO)
-
-.PHONY: eco-source eco-synth eco-layout eco-views
-eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_FLOW)/1_synth.v
-eco-layout: $(ECO_FLOW)/6_final.gds
-
-# The ECO's rules stand only where the base layout is the build folder, as in a call from the targets below, which
-# run the views and checks of the ECO layout in a make of their own with FLOW_DIR set to it.
-ifeq ($(FLOW_DIR),$(BASE_FLOW_DIR))
-
-$(ECO_DIR)/stamps/source: FORCE
-	$(call stamp,$(ECO_FROZEN_FILES) $(wildcard $(ECO_PATCHES)/*.patch) scripts/eco_source.py,$(ECO))
-
-$(ECO_SOURCE)/design.json: $(ECO_DIR)/stamps/source
-	python3 scripts/eco_source.py --patches $(ECO_PATCHES) -o $(ECO_SOURCE)
-
-# Reference netlist of the patched RTL, which the ECO's netlist must equal
-$(ECO_DIR)/stamps/synth: $(ECO_SOURCE)/design.json $(BASE_STAMP_DIR)/platform FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(BASE_STAMP_DIR)/platform,$(SYNTH_VERSION) $(CALENDAR_DEPTH) $(VT_FLAVORS))
-
-$(ECO_FLOW)/1_synth.v: RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_FLOW)/1_synth.v: SYNTH_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/1_synth.v: FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/1_synth.v: $(ECO_DIR)/stamps/synth | $(PLATFORM_DIR)/config.mk
-	@mkdir -p $(ECO_FLOW)/logs
-	$(run_synthesis) 2>&1 | tee $(ECO_FLOW)/logs/1_synth.log
-	$(call run_reference,$(ECO_FLOW)/1_synth_ref.v) > $(ECO_FLOW)/logs/1_synth_ref.log 2>&1
-	python3 scripts/check_withdrawn.py $@
-	python3 scripts/check_vt_share.py $@
-
-# ECO stage on the base layout's final database, with its GDS
-# The views of an earlier ECO layout are removed with it, so that the views are built anew.
-$(ECO_DIR)/stamps/layout: $(BASE_FLOW_DIR)/6_final.def FORCE
-	$(call stamp,$(BASE_FLOW_DIR)/6_final.def $(SDC_FUNC) $(LATE_SCRIPTS) $(ECO_PATCHES)/layout.tcl,$(LAYOUT_VERSION))
-
-$(ECO_FLOW)/6_final.def: $(ECO_DIR)/stamps/layout
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	rm -rf $(ECO_FLOW)/views $(ECO_FLOW)/view_check $(ECO_FLOW)/model_check
-	ECO_BASE_DIR=$(BASE_FLOW_DIR) FLOW_DIR=$(ECO_FLOW) \
-		$(call run_layout_script,$(ECO_PATCHES)/layout.tcl,$(ECO_FLOW)/logs/eco_layout.log)
-
-$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def scripts/merge_gds.py
-	$(call merge_gds,$(ECO_FLOW))
-
-# Make of the ECO layout's own, which takes its final DEF and GDS and the kit copy as built
-eco_make = $(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds -o $(PLATFORM_DIR)/config.mk
-
-eco-views: $(ECO_FLOW)/6_final.gds
-	$(eco_make) views
-
-# Picture of the ECO's cells in the AHB register corner, new cells red and changed ones yellow
-ECO_PICTURE ?= $(ECO_FLOW)/eco_cells.png
-
-.PHONY: eco-picture
-eco-picture: $(ECO_FLOW)/6_final.def
-	python3 scripts/eco_picture.py --base $(BASE_FLOW_DIR)/6_final.def --eco $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
-		--area 0 10 20 46 -o $(ECO_PICTURE)
-
-# Sign-off of the ECO layout with its own configuration, then the project's own checks of the same build
-
-.PHONY: eco-signoff
-eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/1_synth.v
-	status=0; \
-	$(eco_make) views || status=1; \
-	$(eco_make) power-sources SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_SOURCES_ARGS=--check || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	mkdir -p $(ECO_FLOW)/figures && $(call power_split_of,$(ECO_REPORTS),$(ECO_FLOW)) --run "this build" \
-		-o $(ECO_FLOW)/figures/power_split.rst || status=1; \
-	python3 scripts/check_withdrawn.py $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def \
-		$(ECO_FLOW)/6_final.gds || status=1; \
-	python3 scripts/check_vt_share.py $(ECO_FLOW)/6_final.v || status=1; \
-	$(eco_make) reset-check RESET_CHECK_SOURCE=$(ECO_SOURCE) RESET_CHECK_DIR=$(ECO_DIR)/reset_check || status=1; \
-	$(eco_make) reset-check-netlist NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
-	$(eco_make) scan-sim NETLIST=$(ECO_FLOW)/6_final.v || status=1; \
-	$(eco_make) model-check || status=1; \
-	$(eco_make) abstract-trial || status=1; \
-	python3 scripts/check_layout.py --settings flow/settings.tcl --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
-		--placed $(ECO_FLOW)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
-	exit $$status
-
-endif
 
 clean:
 	rm -rf $(FLOW_DIR)

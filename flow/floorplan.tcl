@@ -17,36 +17,24 @@ proc area_of {master} {
 # Add up cells and macros, each flop at the size of its scan twin
 set cell_area 0.0
 set macro_area 0.0
-set macro_rows 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area_of $master]}]
-        incr macro_rows [expr {int(ceil(([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height))}]
         continue
     }
     set twin [scan_twin $master]
     set cell_area [expr {$cell_area + [area_of [expr {$twin eq "" ? $master : $twin}]]}]
 }
 
-# Size the die for the target utilization, taps included
-# The die, not the core, takes the set aspect, because the die is the outline that the chip receives. With the core
-# height from the rows, the die width follows from the aspect and the core width from the die width, on the site grid.
-set tap_area [area_of [$db findMaster $tap_master]]
-set taps 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-    set core_height [expr {(sqrt(($core_margin * ($die_aspect - 1)) ** 2 + $die_aspect * $core_area) \
-        - $core_margin * ($die_aspect - 1)) / $die_aspect}]
-    set rows [expr {int(round($core_height / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    set sites [expr {int(round(($die_aspect * $die_height - 2 * $core_margin) / $site_width))}]
-    set core_width [expr {$sites * $site_width}]
-    set taps [expr {$rows * (2 + int($core_width / (2 * $tap_distance))) + $macro_rows}]
-}
-set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %d taps" $cell_area $macro_area $taps]
+# Take the die of the block's slot
+# The chip floorplan keeps this outline at every grade, so the core follows from the die and its margins.
+lassign $die_size die_width die_height
+set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-6))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, aspect %.4f, %.1f um2" \
     $core_width $core_height $rows $sites $die_width $die_height [expr {$die_width / $die_height}] \
     [expr {$die_width * $die_height}]]

@@ -5,6 +5,8 @@ set check_dir $::env(VIEW_CHECK_DIR)
 set top $::env(TOP)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+# Name of the grade's constraint views, such as tile_prescheduler_950
+set view_name $::env(VIEW_SDC_NAME)
 
 # Read the corner's Liberty, the delivered netlist and its parasitics
 # Nothing of the project is sourced here. A view that sources a helper by its path still loads on this machine,
@@ -21,7 +23,7 @@ link_design $top
 read_spef $views_dir/$top.$corner.spef
 
 # Read the view and stop on any name that matches nothing
-set view $views_dir/$top.$mode.$corner.sdc
+set view $views_dir/$view_name.$mode.$corner.sdc
 utl::teeStringBegin
 set failed [catch {read_sdc $view} message]
 set log [utl::teeStringEnd]
@@ -37,8 +39,8 @@ puts [format "sdc check %s %s: %s loaded, setup WNS %.1f ps, hold WNS %.1f ps" $
 
 # Write the constraints as this session holds them, and the netlist's ports
 file mkdir $check_dir
-write_sdc $check_dir/$top.$mode.$corner.loaded.sdc
-set handle [open $check_dir/$top.$mode.$corner.ports w]
+write_sdc $check_dir/$view_name.$mode.$corner.loaded.sdc
+set handle [open $check_dir/$view_name.$mode.$corner.ports w]
 foreach port [get_ports *] {
     puts $handle [list [get_full_name $port] [get_property $port direction]]
 }

@@ -9,6 +9,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # Floorplan
+# The die is the block's slot in the chip floorplan, which every grade keeps. It was sized at the first grade for 52%
+# utilization at a 1.5 aspect, which the layout check still holds the floorplan to.
+set die_size {223.992 149.310}
 set core_utilization 0.52
 set die_aspect 1.5
 set core_margin 2.16
@@ -70,7 +73,7 @@ set route_slew_margin 10
 # Each threshold flavour in the rows needs decoupling and filler cells of its own implant.
 set decap_cells {}
 set filler_cells {}
-foreach flavour {R L} {
+foreach flavour [string map {SLVT SL LVT L RVT R} $::env(VT_FLAVORS)] {
     foreach size {10 6 4 2 1} {
         lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
     }

@@ -8,7 +8,7 @@ source $script_dir/settings.tcl
 source $script_dir/checks.tcl
 
 # Read the kit and the design
-foreach lib $::env(SYNTH_LIBS) {
+foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
 if {[file extension $stage_input] eq ".odb"} {

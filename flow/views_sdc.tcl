@@ -6,6 +6,8 @@ set check_dir $::env(VIEW_CHECK_DIR)
 set top $::env(TOP)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+# Name of the grade's constraint views, such as tile_prescheduler_950
+set view_name $::env(VIEW_SDC_NAME)
 source [file join [file dirname [info script]] checks.tcl]
 
 # Read the corner's Liberty, the final block and its parasitics
@@ -50,9 +52,9 @@ foreach clock [all_clocks] {
 
 # Keep the timer's own constraints and the arrivals for the load check
 file mkdir $check_dir
-set block_sdc $check_dir/$top.$mode.$corner.block.sdc
+set block_sdc $check_dir/$view_name.$mode.$corner.block.sdc
 write_sdc $block_sdc
-set handle [open $check_dir/$top.$mode.$corner.arrivals w]
+set handle [open $check_dir/$view_name.$mode.$corner.arrivals w]
 dict for {pin values} $arrivals {
     puts $handle [list $pin [dict get $values early] [dict get $values late]]
 }
@@ -101,7 +103,7 @@ if {!$resolved} {
 }
 
 # Write the view
-set view $views_dir/$top.$mode.$corner.sdc
+set view $views_dir/$view_name.$mode.$corner.sdc
 set handle [open $view w]
 puts $handle "# $top $mode constraints at $corner, written by flow/views_sdc.tcl from $sdc on the final layout"
 puts $handle "# Port budgets are numbers from the clock port's ideal edge. They hold the rising clock arrival at the"

@@ -138,6 +138,9 @@ def check_floorplan(report, design, sizes, settings):
     die_height = design.die[3] - design.die[1]
     aspect = die_width / die_height
     report.check(abs(aspect - float(settings["die_aspect"])) <= 0.01, f"die aspect {aspect:.4f} (target {settings['die_aspect']}), {die_width:.3f} x {die_height:.3f} um")
+    slot_width, slot_height = (float(value) for value in settings["die_size"].split())
+    report.check(abs(die_width - slot_width) < 0.0005 and abs(die_height - slot_height) < 0.0005,
+                 f"die {die_width:.3f} x {die_height:.3f} um (slot {slot_width:.3f} x {slot_height:.3f} um)")
     return (x0, y0, x1, y0 + height)
 
 
