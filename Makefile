@@ -365,6 +365,30 @@ POWER_SOURCES_ARGS ?=
 power-sources: $(FLOW_DIR)/6_final.def
 	$(power_sources) $(POWER_SOURCES_ARGS)
 
+# SLVT cells by unit and by the paths that called for them
+VT_REPORT_DIR ?= $(FIGURES_DIR)/vt
+VT_REPORT ?= $(VT_REPORT_DIR)/vt_report.rst
+export VT_REPORT_DIR
+
+.PHONY: vt-report path-classes
+vt-report:
+	@test -s $(FLOW_DIR)/6_final.odb || { echo "vt report: $(FLOW_DIR)/6_final.odb is missing"; exit 1; }
+	@mkdir -p $(VT_REPORT_DIR)
+	$(call run_timing_corner,vt_paths,SS,$(VT_REPORT_DIR))
+	python3 scripts/vt_report.py --paths $(VT_REPORT_DIR)/slvt_paths.tsv --netlist $(FLOW_DIR)/6_final.v \
+		--run "$(or $(RELEASE_RUN),this build)" -o $(VT_REPORT)
+
+# Worst setup slack by path class at one stage (CLASS_STAGE=3_place, 4_cts, 5_route or 6_final), at SS
+CLASS_STAGE ?= 3_place
+CLASS_REPORT ?= $(FIGURES_DIR)/classes_$(CLASS_STAGE).txt
+export CLASS_STAGE CLASS_REPORT
+
+path-classes:
+	@test -s $(FLOW_DIR)/$(CLASS_STAGE).odb || { echo "path classes: $(FLOW_DIR)/$(CLASS_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(FIGURES_DIR)/logs
+	$(call run_timing_corner,path_classes,$(CLASS_STAGE),$(FIGURES_DIR)/logs)
+	cat $(CLASS_REPORT)
+
 # Cells of the final layout by kind
 cell-count: $(FLOW_DIR)/6_final.def
 	python3 scripts/count_cells.py --def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/1_synth.v
@@ -385,8 +409,18 @@ eqcheck: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP)_950.toml --early $(FLOW_DIR)/3_place.def
 
+# Case files where the held bench reads them
+# The bench as the specification holds it reads its cases from the folder of release 1.3's patched source copy, so a copy
+# of tests/cases is placed there ahead of every run of the bench.
+BENCH_CASES := build/eco/byte_writes/src/tests/cases
+
+.PHONY: bench-cases
+bench-cases:
+	rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES))
+	cp -r tests/cases $(BENCH_CASES)
+
 # Checks of every landing
-ci:
+ci: bench-cases
 	python3 scripts/grade_files.py --check
 	python3 -m unittest discover -s model
 	$(MAKE) reset-check
@@ -452,8 +486,10 @@ picture: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.def
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS := signoff/$(TOP)_950.toml signoff/$(TOP).toml
 REPORTS_950 := build/signoff/$(TOP)_950
+# Logic power at TT on the workload at 950 MHz: release 1.3's 20.33 mW scaled by 950/850, with 10% added
+LOGIC_POWER_LIMIT_MW := 25.0
 
-signoff: $(FLOW_DIR)/6_final.gds views
+signoff: $(FLOW_DIR)/6_final.gds views bench-cases
 	status=0; \
 	python3 scripts/grade_files.py --check || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -461,7 +497,8 @@ signoff: $(FLOW_DIR)/6_final.gds views
 		signoff run -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	mkdir -p $(FIGURES_DIR) && $(call power_split_of,$(REPORTS_950),$(FLOW_DIR),950) --run "this build" \
-		-o $(FIGURES_DIR)/power_split.rst || status=1; \
+		--logic-limit $(LOGIC_POWER_LIMIT_MW) -o $(FIGURES_DIR)/power_split.rst || status=1; \
+	$(MAKE) vt-report || status=1; \
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
 		$(FLOW_DIR)/6_final.gds || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \

@@ -7,6 +7,9 @@ set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_R
 # The platform's bars, and flops without a scan twin of the same polarity
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# Placement takes no SLVT, so that repair swaps to it only from the clock tree on, at the ends that miss with the tree
+# built. Under ideal clocks the placer's repair took 4,691 SLVT cells, most on paths that later kept 50 ps.
+set place_dont_use_cells [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 # Floorplan
 # The die is the block's slot in the chip floorplan, which every grade keeps. It was sized at the first grade for 52%

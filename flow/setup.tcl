@@ -22,7 +22,7 @@ if {[file extension $stage_input] eq ".odb"} {
     link_design $top
 }
 read_constraints $::env(SDC_FUNC)
-set_dont_use $dont_use_cells
+set_dont_use $place_dont_use_cells
 
 # Set the wire values
 source $platform_dir/setRC.tcl

@@ -23,6 +23,8 @@ CLOCK_PATH = r"^(BUF|HB|INV|CKINV)"
 GROUP_TOLERANCE_MW = 0.001
 REPORT_TOLERANCE_MW = 0.01
 TOP_UNITS = 10
+STANDARD_CELL = r"_ASAP7_75t_(\w*)$"
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 LOGIC = ("clock tree buffers and inverters", "clock gates", "registers behind a clock gate",
          "registers on the free clock", "hold buffers", "port buffers", "repair buffers and inverters",
@@ -256,6 +258,17 @@ def clock_source(net, drivers, aliases, clocks, inputs, known):
     return known[net]
 
 
+def flavour_of(name, master):
+    """Threshold flavour of a standard cell, None for any other master"""
+    match = re.search(STANDARD_CELL, master)
+    if match is None:
+        return None
+    if match.group(1) not in FLAVOURS:
+        raise Unreadable(f"{name} is a {master}, a standard cell of no known threshold flavour "
+                         f"(the names end in {', '.join('_ASAP7_75t_' + suffix for suffix in FLAVOURS)})")
+    return FLAVOURS[match.group(1)]
+
+
 def unit_of(name):
     return name.split(".")[0] if "." in name else "top level"
 
@@ -279,7 +292,10 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path, help="final netlist of the same layout")
     parser.add_argument("--run", required=True, help="run name, such as S6")
     parser.add_argument("-o", "--output", required=True, type=Path, help="reStructuredText file to write")
+    parser.add_argument("--logic-limit", type=float, metavar="MW", help="fail above this logic power in mW")
     args = parser.parse_args()
+    if args.logic_limit is not None and not (math.isfinite(args.logic_limit) and args.logic_limit > 0):
+        parser.error(f"--logic-limit must be a positive number of mW, not {args.logic_limit}")
 
     started = time.monotonic()
     try:
@@ -297,6 +313,7 @@ def main():
         say(f"reading {table_path}")
         rows = read_table(table_path)
         say(f"{len(rows):,} instances, {math.fsum(row[5] for row in rows) * 1000:.3f} mW")
+        flavours = {row[0]: flavour_of(row[0], row[1]) for row in rows}
         say(f"reading {args.netlist}")
         modules = read_netlist(args.netlist)
         top = top_module(modules)
@@ -384,6 +401,18 @@ def main():
         if abs(logic_mw[3] - report_logic) > REPORT_TOLERANCE_MW:
             raise Unreadable(f"the logic groups give {logic_mw[3]:.3f} mW, the report's power_mw less "
                              f"macro_power_mw {report_logic:.3f}")
+
+        # Split the logic leakage by threshold flavour
+        by_flavour = defaultdict(list)
+        for group in LOGIC:
+            for row in groups[group]:
+                if flavours[row[0]] is None:
+                    raise Unreadable(f"the logic cell {row[0]} is a {row[1]}, which is no standard cell")
+                by_flavour[flavours[row[0]]].append(row)
+        leakage_mw = {flavour: milliwatts(by_flavour[flavour])[2] for flavour in FLAVOURS.values()}
+        if abs(math.fsum(leakage_mw.values()) - logic_mw[2]) > GROUP_TOLERANCE_MW:
+            raise Unreadable(f"the flavours add up to {math.fsum(leakage_mw.values()):.4f} mW of leakage, "
+                             f"the logic groups to {logic_mw[2]:.4f}")
     except Unreadable as error:
         say(str(error))
         print("POWER SPLIT FAIL")
@@ -402,6 +431,8 @@ def main():
     lines.append(line("physical cells", len(groups["physical cells"]), power["physical cells"]))
     lines.append(line("block", len(rows), table_mw, specification))
     print("\n".join(lines))
+    for flavour, leakage in leakage_mw.items():
+        say(f"{flavour:<5} {len(by_flavour[flavour]):>7,} logic cells, leakage {leakage:.4f} mW")
 
     # Sum the registers on the free clock by unit
     units = defaultdict(lambda: [[], 0])
@@ -439,6 +470,14 @@ def main():
     table.append(["**Block**", *cells(table_mw, len(rows), specification)])
     text.append(list_table("Power by group in mW", header, table, (30, 8, 9, 9, 9, 9, 9, 9)))
 
+    header = ["Flavour", "Cells", "Leakage", "Share of the logic leakage"]
+    table = [[flavour, f"{len(by_flavour[flavour]):,}", f"{leakage:.4f}",
+              f"{100 * leakage / logic_mw[2]:.1f} %" if logic_mw[2] else "none"]
+             for flavour, leakage in leakage_mw.items()]
+    table.append(["**Logic**", f"{sum(len(members) for members in by_flavour.values()):,}",
+                  f"{math.fsum(leakage_mw.values()):.4f}", "100.0 %" if logic_mw[2] else "none"])
+    text.append(list_table("Leakage by threshold voltage in mW", header, table, (30, 10, 12, 14)))
+
     header = ["Memory", "Instances", "Table total", "Specification per memory", "Specification total"]
     table = [[f"``{master}``", len(members), f"{milliwatts(members)[3]:.3f}", f"{memory_mw[master]:.3f}",
               f"{memory_mw[master] * len(members):.3f}"] for master, members in sorted(by_memory.items())]
@@ -467,6 +506,14 @@ def main():
         print("POWER SPLIT FAIL")
         return 1
     say(f"wrote {args.output} in {time.monotonic() - started:.0f} s")
+
+    # Hold the logic power to its limit
+    if args.logic_limit is not None:
+        if logic_mw[3] > args.logic_limit:
+            print(f"FAIL logic power {logic_mw[3]:.3f} mW is above the limit of {args.logic_limit:.3f} mW")
+            print("POWER SPLIT FAIL")
+            return 1
+        print(f"ok   logic power {logic_mw[3]:.3f} mW, at most {args.logic_limit:.3f} mW")
     print("POWER SPLIT PASS")
     return 0
 
