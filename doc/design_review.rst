@@ -309,3 +309,64 @@ AHB-Lite rules on transfer size and active byte lanes.
        every class at once.
      - bench ``+test=byte_writes`` (segment 1 runs on a ``LATENCY`` written as a halfword and a
        byte, with a core reset over the writes)
+
+950 MHz grade for release 2.0
+-----------------------------
+
+These cases were found by reading the release 2.0 plan against the requirements. The grade changes
+no architecture, so no case of the booking loop or the ready window is new here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The planted byte-lane faults were written against the patched source copy, and the allow
+       list of unread inputs still names ``ahb_haddr[1:0]`` and ``ahb_hsize``, so after the merge
+       a fault may not apply or may fail for a missing file, and the structure check fails on
+       names that match nothing.
+     - medium
+     - The eight faults are rebased onto ``rtl/`` and stand in both configurations, and both take
+       the allow list without those inputs.
+     - the faults check of the 950 MHz configuration (run G6, 8 of 8 fail the bench on the merged
+       RTL); the structure check of both configurations
+   * - SR-2
+     - The bench takes its period from the design file's first clock and sign-off holds the power
+       run's clock to the SDC, so one design file for two grades runs the 950 MHz bench and power
+       at 1.176 ns.
+     - high
+     - The 950 MHz configuration reads ``design_950.json``, written from ``design.json`` with
+       ``core_clk`` at 1.052 ns, and ``scripts/grade_files.py --check`` holds the two together.
+     - the bench runs of the 950 MHz configuration (core period 1.052 ns in every run log) and
+       its ``period/core_clk`` check
+   * - SR-3
+     - The crossing bound and the half-period budgets of the resets and scan ports follow the
+       period, and a copy left at 1,176 ps or 588 ps in one mode passes the timing of the other.
+     - medium
+     - ``constraints/grades.toml`` sets each grade's period, crossing bound and half-period once,
+       both modes of each grade are written from it, and the check fails on a committed file or a
+       configuration that differs.
+     - the ``sdc`` check in ``shift`` and ``func`` of both configurations; ``grade_files.py
+       --check`` in ``make ci``
+   * - SR-4
+     - Scaling the port budgets with the period would hide a miss at the chip, whose neighbours
+       and wires stay as they are.
+     - high
+     - Both grades keep the specification's absolute external delays, and only the reset and
+       scan ports take half the grade's period.
+     - the port timing of the 950 MHz sign-off run (slack and clocks checks)
+   * - SR-5
+     - Closing the worst class by useful skew fails for the broadcast cone, because
+       ``broadcast_start`` and ``broadcast_write_start`` load together and one worst path ends
+       where the next starts, and routing a layout that misses by more than the flow's floor
+       wastes the router's time.
+     - medium
+     - The placement plan names the worst class at each stage and closes it by threshold swaps
+       in repair, with no skew or RTL change, and detailed routing starts only when setup at
+       SS after global routing is above the flow's floor of -40 ps.
+     - the placement plan's record (runs/plan_950.rst, runs G1 to G5)

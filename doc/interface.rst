@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 850 MHz
+     - core clock, 950 MHz or 850 MHz by grade
    * - ``fabric_clk``
      - in
      - 1

@@ -9,7 +9,7 @@ Hardware Accelerator for Dependable Embedded Real-Time Systems", Section 6.2.2 (
 Rule 2), so that one micro-op stream always gives the same calendar, whatever the load data and
 the engine do.
 
-The block is one flat level, ``tile_prescheduler``, on ASAP7 at 850 MHz (1176 ps) at the SS
+The block is one flat level, ``tile_prescheduler``, on ASAP7 at 850 MHz and at 950 MHz at the SS
 corner. Ports and registers are specified in :doc:`interface`; this page gives the function,
 the pipeline, clocking and reset, and the floorplan.
 
@@ -250,10 +250,65 @@ before the next beat is accepted.
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` (850 MHz) clocks everything except the AHB-Lite slave and its registers, which run on
+``core_clk`` clocks everything except the AHB-Lite slave and its registers, which run on
 ``fabric_clk`` (500 MHz). The two clocks are asynchronous. Only the configuration and status
 crossings pass data between them, each as a four-phase request and acknowledge handshake whose
 data is held stable while the acknowledge is high.
+
+The block comes in two grades at SS, 0.63 V and 100 C. ``core_clk`` runs at 850 MHz (period
+1,176 ps) in the first and at 950 MHz (period 1,052 ps) in the second. Both grades have the same
+outline, pins and function, and one layout serves both.
+
+Ports by grade
+~~~~~~~~~~~~~~
+
+The port budgets are absolute external delays, counted from the mean clock arrival of the port's
+clock at the block's registers (the integration notes, Port budgets). Both grades keep the same
+figures, because the chip keeps the block's slot, its neighbours and the wires between them: a
+neighbour's clock-to-output and a wire's delay do not shrink with the core period, so the faster
+grade leaves the block less of each cycle, not the neighbours. The ``core_clk`` reset and scan
+ports have no neighbour of their own and take half the grade's core period in functional mode;
+in shift mode, at 100 MHz, every port has 2,000 ps in both grades. The crossings between
+the two clocks are bounded by one core period of the grade, in both modes.
+
+.. list-table:: External delays at SS, by grade
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - 850 MHz (1,176 ps)
+     - 950 MHz (1,052 ps)
+   * - rename link, in and out
+     - ``core_clk``
+     - 530 ps
+     - 530 ps
+   * - load return, in and out
+     - ``core_clk``
+     - 590 ps
+     - 590 ps
+   * - engine port, out
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+   * - pass-through, in / out
+     - ``core_clk``
+     - 650 / 530 ps
+     - 650 / 530 ps
+   * - AHB-Lite, in and out
+     - ``fabric_clk`` (500 MHz)
+     - 1,000 ps
+     - 1,000 ps
+   * - ``core_rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``, functional mode
+     - ``core_clk``
+     - 588 ps
+     - 526 ps
+   * - crossing bound (``set_max_delay``)
+     - between the clocks
+     - 1,176 ps
+     - 1,052 ps
+
+Each grade's period, crossing bound and half-period budget are set in one place, the grade table
+of the constraints, from which both grades' functional and shift constraints are written.
 
 Both resets are synchronous to their own clocks, active low, and are asserted and released on an
 edge of that clock while the clock runs. There is no asynchronous reset, so every flop can be a
@@ -324,7 +379,9 @@ crossbar's in the east band.
    * - core
      - 219.672 x 144.990 um
      - cells, macros and about 5,000 taps over the starting utilization of 52%; 537 rows of
-       0.27 um and 4,068 sites of 0.054 um, with the die width at 1.5 times the die height
+       0.27 um and 4,068 sites of 0.054 um, with the die width at 1.5 times the die height.
+       From release 2.0 the die is fixed at this size, the block's slot in the chip, and the
+       950 MHz synthesis (10,048 um2 of cells) starts at 52.56% (run G5)
    * - core margin
      - 2.16 um
      - eight rows on each side

@@ -5,8 +5,11 @@ The block is verified by one self-checking testbench, ``tile_prescheduler_tb``, 
 reference model in ``model/``. The model is cycle-accurate for everything that the ports show: it
 takes a micro-op stream with the cycles at which rename offers each beat, the load landings and
 the latency registers, and gives the cycle in which each beat is accepted, each MOPA's issue cycle
-and engine beat, and each tag release. The bench reads the model's cases from ``tests/cases/``
-and compares every port event with them, cycle for cycle.
+and engine beat, and each tag release. The bench compares every port event with the model's cases, cycle for cycle.
+It reads them from ``build/eco/byte_writes/src/tests/cases/``, the folder of release 1.3's patched
+source copy, which the bench as the specification holds it still names, so ``make bench-cases``
+copies ``tests/cases`` there ahead of ``make ci`` and ``make signoff``. A run without that copy
+fails at its first case file (run S23).
 
 Case files
 ----------
@@ -49,8 +52,7 @@ own cycle 0, which is the first core cycle in which the bench may offer a beat.
    * - ``end``
      - end of the segment
 
-From release 1.3 the bench of the byte-lane ECO (``eco/byte_writes``) also reads register
-transfers, ahead of the first segment. They are made back to back on the AHB port, in file order,
+From release 1.3 the bench also reads register transfers, ahead of the first segment. They are made back to back on the AHB port, in file order,
 each write read back by the next transfer.
 
 .. list-table:: Register records of release 1.3
@@ -78,3 +80,21 @@ Figures
 of every run; the bench fails any MOPA above 6. ``FIGURE slotted_per_cycle`` is the number of
 micro-ops that leave the calendar (engine beats plus tag releases) in the workload's window,
 divided by the window's length.
+
+Grades and planted faults
+-------------------------
+
+The sign-off command runs the bench at each grade's period, which it takes from the
+configuration's design file: 1.052 ns for ``signoff/tile_prescheduler_950.toml``
+(``design_950.json``) and 1.176 ns for ``signoff/tile_prescheduler.toml`` (``design.json``).
+``scripts/grade_files.py --check``, run by ``make ci`` and ``make signoff``, fails where a grade's
+constraints, design file or configuration differ from ``constraints/grades.toml``. It was seen to
+fail on a 950 MHz configuration that named ``design.json`` and on a constraint file with another
+period.
+
+Eight faults planted in the byte-lane logic and its resets (``tests/faults/``) stand in both
+configurations, and each must fail the bench: a live address for the lanes, swapped lanes, an
+upper halfword written low, a W1C without lanes, an illegal size that writes, a W1C that beats a
+report, a write that beats a fabric reset, and registers that take the core reset. Run G6 saw all
+eight fail the bench on the merged RTL at 1.052 ns.
+

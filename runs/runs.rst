@@ -19,7 +19,10 @@ cdb0b9b. M1 and M2 traced the model check's miss of S11 on a copy of S11's build
 sessions and a rebuild of its views. EB1 to EB11 are runs of the byte-lane ECO's stage on release
 1.2's final database (runs/eco_byte_writes.rst), where slack is the flow's own on the ECO's final
 layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence checker on the ECO's netlist, and S15 to S22 are sign-off runs of the
-ECO's configuration, S19 of both configurations and S20 its release run.
+ECO's configuration, S19 of both configurations and S20 its release run. G1 to G7 built and judged the
+950 MHz grade (runs/plan_950.rst), where slack is the flow's own at the repair stage unless the row
+says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. S23 and S24 are
+whole sign-off runs of release 2.0's configurations.
 
 .. list-table::
    :header-rows: 1
@@ -1435,6 +1438,94 @@ ECO's configuration, S19 of both configurations and S20 its release run.
 
 Records
 -------
+   * - G1
+     - b473753 with the 950 MHz constraints
+     - 48
+     - flow at 1.052 ns as it stood (RVT and LVT, die from the synthesized area) to the repair stage, which failed: 20 ends at the landing buffer's clock gates from load_tag (runs/plan_950.rst)
+     - -14.8
+     - -277.5
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 32,201
+     - -
+   * - G2
+     - b473753 with the 950 MHz constraints
+     - 48
+     - synthesis with SLVT as well, in a scratch folder: 12.0% SLVT, estimated miss 31 ps against 53; not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57,082 synthesized
+   * - G3
+     - b473753 with the 950 MHz constraints
+     - 48
+     - SLVT loaded in the layout, die from the synthesized area (225.180 x 150.120 um, pins moved), to the final layout
+     - +23.6
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 32,201
+     - 69,717
+   * - G4
+     - b05885c
+     - 48
+     - die fixed to the slot, to the final layout and views; pins.csv byte for byte release 1.3's, pin rectangles at the die edge equal; 7,038 SLVT cells (10.1%)
+     - +19.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 31,850
+     - 69,898
+   * - S23
+     - b05885c, G4's build
+     - 48
+     - whole sign-off run of the 950 MHz configuration: slack, clocks, electrical, sdc, exceptions, drc, lvs, routing, equiv and rtl passed (22 passed); every bench run failed for the case files the held bench reads from build/ (no copy there yet), and the faults for a full disk
+     - +24.8 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 69,898
+   * - G6
+     - b05885c, G4's build
+     - 48
+     - signoff --only bench,coverage,faults on the 950 MHz configuration with the case files in place: 12 of 12 bench runs at 1.052 ns, coverage, faults 8 of 8 on the merged RTL; 2.000 slotted a cycle, operand latency 5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - G5
+     - 7fffb54 (uncommitted until then)
+     - 48
+     - SLVT barred at placement, to the final layout and views; 6,186 SLVT cells (8.8%); pins and edge rectangles as G4
+     - +19.0
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 31,850
+     - 69,980
+   * - G7
+     - 7fffb54, G5's build
+     - 48
+     - signoff --only slack,clocks,electrical on the 950 MHz configuration: slack and electrical passed; stopped in clocks, which waits for the constraint audit
+     - +21.1 (sign-off)
+     - 0
+     - +10.7 (FF, sign-off)
+     - -
+     - -
+     - 31,850
+     - 69,980
 
 .. toctree::
    :maxdepth: 1
@@ -1459,3 +1550,4 @@ Records
    power_split_s6
    power_split
    eco_byte_writes
+   plan_950
