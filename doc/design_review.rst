@@ -188,7 +188,8 @@ was read as core integration reads it before placing 96 copies. Each finding is 
      - high
      - ``make release-figures`` copies the release run's clock figures, ``scan_en`` latency and
        worst paths into a record; the unsupported statement is dropped.
-     - runs/release_figures.rst (release run S6)
+     - runs/release_figures.rst at commit 8f99596 (release run S6); the file now holds release
+       2.0's figures
    * - HR-5
      - The notes give the east edge order reversed against the pin order file.
      - medium

@@ -4,11 +4,48 @@ Integration notes
 The tile issue prescheduler is delivered as a hard block for core integration, which places 96
 copies of it. This guide gives you what the chip needs beyond the views themselves: the outline
 and pins, the supply and what the block asks of the chip's grid, the clocks, the port budgets,
-reset and scan, and what the timing models leave out. Figures come from the layout of release 1.2,
-which the closing run S13 built from a clean checkout (the same final DEF as run S11) and the
-release run S14 signed off, unless a row names another run. The clock and path figures are
-sign-off's own, copied from a release run's reports into the run record of release 1.2 by
-``make release-figures``.
+reset and scan, and what the timing models leave out. The clock, power, IR and path figures
+come from the layout of release 2.0, which run S24 built from a clean checkout and signed off in
+both grades; they are sign-off's own, copied from S24's reports into runs/release_figures.rst by
+``make release-figures``. Other figures come from the layout of release 1.2 where a table names
+one of its runs (S11 to S14), and the sections on the outline, the supply grid and the models'
+method hold for every release since.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new layout, built from the sources with release 1.3's byte-lane register writes
+merged in, at 950 MHz. The same final layout is signed off at 950 MHz and at 850 MHz, so one set
+of views serves both grades. For the chip:
+
+- **Grade and constraints.** Take ``tile_prescheduler_950.func.ss.sdc`` and its FF and shift
+  companions for the 950 MHz grade (``core_clk`` period 1,052 ps, crossing bound 1,052 ps, reset
+  and scan port budgets of 526 ps), and ``tile_prescheduler.func.ss.sdc`` and its companions for
+  the 850 MHz grade, which are release 1.3's figures. Every other port budget is the same absolute
+  external delay in both grades (see Port budgets).
+- **Outline, pins and function.** The die is release 1.3's, 223.992 x 149.310 um, and
+  ``views/tile_prescheduler.pins.csv`` is the same file, so every pin is on the same edge, layer
+  and position. The LEF's pin rectangles at the die edge are release 1.3's; what the abstract
+  shows inside the die follows the new routing. The function, the register map and the cycle
+  behaviour are release 1.3's: the locked bench and cases pass on the RTL and the final netlist.
+- **Timing models.** The models at SS and FF are written from the 950 MHz functional constraints
+  without ``set_driving_cell``, one corner a session. Their arcs are the block's own and do not
+  depend on the period, except that an arc's check is read against the grade's clock; ``make
+  model-check`` holds them against the block with each grade's constraints. Every arc differs
+  from release 1.3's, since the cells and wires are new.
+- **Power and IR drop at 950 MHz.** Sign-off's workload at TT draws 110.7 mW at 950 MHz, 23.4 mW
+  of it in the logic (0.11 mW of that leakage) and 87.3 mW in the twelve memories as sign-off
+  charges them (run S24, runs/power_split.rst). Release 1.3 drew 103.1 mW at 850 MHz, 20.33 mW in
+  the logic. The static drop at 950 MHz is 1.45% on ``VDD`` and 2.03% on ``VSS`` (see Supply),
+  with the same feed points and placement rule as before.
+- **Cells and clocks.** The layout has 69,980 placed cells (release 1.3: 67,902), 8.8% of them
+  SLVT (runs/slvt_report.rst). SLVT cells leak more, so the block's logic leakage at TT rose from
+  0.029 mW (release 1.2, run S14) to 0.110 mW. The ``core_clk`` insertion delay at SS is 349.9 ps,
+  29.3 ps longer than release 1.3's (see Clocks): balance the chip's tree to the new figure.
+
+Figures elsewhere in these notes are release 2.0's where a table names a 2.0 run, and release 1.2's
+otherwise; release 1.2's figures for the clocks, supply and models do not hold for release 2.0.
+The release notes keep release 1.3's figures.
 
 Changes in release 1.3
 ----------------------
@@ -37,8 +74,8 @@ section names them. For the chip:
   abstract the end of their own wire past the pin, 13 nm long, as every connected M6 input does.
   Their rectangles at the die edge are unchanged.
 
-Release 1.3's views are built by ``make eco-views`` into ``build/eco/byte_writes/flow/views``, and
-its abstract is committed as ``views/byte_writes/tile_prescheduler.lef``.
+Release 1.3's views were built by ``make eco-views`` at its commit, 079f06d, and its abstract was
+committed there as ``views/byte_writes/tile_prescheduler.lef``.
 
 Changes since release 1.1
 -------------------------
@@ -121,10 +158,14 @@ order below differs from the fresh pin order.
    * - parasitics
      - ``tile_prescheduler.ss.spef``, ``tile_prescheduler.ff.spef``
      - both from the kit's one set of extraction rules, so they hold the same values
-   * - constraints
+   * - constraints, 950 MHz
+     - ``tile_prescheduler_950.func.ss.sdc``, ``tile_prescheduler_950.func.ff.sdc``,
+       ``tile_prescheduler_950.shift.ss.sdc``, ``tile_prescheduler_950.shift.ff.sdc``
+     - the block's constraints of each mode at each corner, with every port budget a number
+   * - constraints, 850 MHz
      - ``tile_prescheduler.func.ss.sdc``, ``tile_prescheduler.func.ff.sdc``,
        ``tile_prescheduler.shift.ss.sdc``, ``tile_prescheduler.shift.ff.sdc``
-     - the block's constraints of each mode at each corner, with every port budget a number
+     - the same at 850 MHz
 
 Outline and pins
 ----------------
@@ -196,39 +237,42 @@ The block's M8 straps then lie 1.6 um beside the chip straps of their own net (`
 at 7.0 um and ``VSS`` M8 straps at 3.8 um plus multiples of 10.8 um), and the feed current runs
 only that far along the M9 straps.
 
-.. list-table:: Static IR drop, estimates (run S11)
+.. list-table:: Static IR drop at 950 MHz, estimates (run S24)
    :header-rows: 1
 
    * - rail
      - drop
      - where
    * - ``VDD``
-     - 1.35% (9.5 mV)
+     - 1.45% (10.1 mV)
      - a middle payload memory, ``u_payload_queue.u_sram_2``
    * - ``VSS``
-     - 1.88% (13.2 mV)
+     - 2.03% (14.2 mV)
      - the south payload memory, ``u_payload_queue.u_sram_3``
 
-Release 1.0 dropped 2.91% on ``VDD`` and 2.79% on ``VSS``. The M6 straps at half their former
+Release 1.2 dropped 1.35% on ``VDD`` and 1.88% on ``VSS`` at 850 MHz (run S11), and release 1.0
+2.91% and 2.79%. The M6 straps at half their former
 pitch and the M8 straps beside the feeds took most of the drop out of the memories' connection
 (runs/power_grid.rst), with the same feed points and memory power. Most of what remains on
 ``VSS`` lies along the M9 straps between an M8 strap and its feed.
 
-The drop is an estimate. It rests on the power of a simulated workload at TT and on the memory
-power that sign-off charges: each memory's Liberty power at the workload's activity (about 2.4 mW
-for a ``fakeram_256x64`` and 4.8 mW for a ``fakeregfile_64x64``) plus the specification's figure
-on top (4 mW and 3 mW), 82.7 mW for the twelve memories together. The specification's figures
+The drop is an estimate. It rests on the power of a simulated workload at TT at 950 MHz (110.7 mW
+in run S24, 23.4 mW of it in the logic) and on the memory power that sign-off charges: each
+memory's Liberty power at the workload's activity (about 2.7 mW for a ``fakeram_256x64`` and
+5.3 mW for a ``fakeregfile_64x64``) plus the specification's figure on top (4 mW and 3 mW),
+87.3 mW for the twelve memories together (runs/power_split.rst). The specification's figures
 alone come to 44 mW, so the memories' share of the drop is taken high.
 
 Clocks
 ------
 
-``core_clk`` runs at 850 MHz (1,176 ps) and ``fabric_clk`` at 500 MHz. They are asynchronous to
+``core_clk`` runs at 950 MHz (1,052 ps) or 850 MHz (1,176 ps) by grade, and ``fabric_clk`` at
+500 MHz. They are asynchronous to
 each other, and only the two handshake crossings join them. The insertion delay below is the mean
 clock arrival over each clock's registers, midway between early and late, as sign-off measured it
 at each corner. Balance the chip's trees to it.
 
-.. list-table:: Clock insertion delay (run S14, runs/release_figures.rst)
+.. list-table:: Clock insertion delay (run S24, runs/release_figures.rst)
    :header-rows: 1
 
    * - clock
@@ -236,18 +280,21 @@ at each corner. Balance the chip's trees to it.
      - TT
      - FF
    * - ``core_clk``
-     - 320.6 ps
-     - 236.1 ps
-     - 188.1 ps
+     - 349.9 ps
+     - 257.4 ps
+     - 204.8 ps
    * - ``fabric_clk``
-     - 145.5 ps
-     - 104.6 ps
-     - 82.0 ps
+     - 147.8 ps
+     - 105.9 ps
+     - 83.0 ps
 
-The ``core_clk`` insertion delay at SS is 44.8 ps shorter than in release 1.1 and 5.2 ps longer
-than in release 1.0 (315.4 ps). Runs K6 to K24 (runs/clock_insertion.rst) trace release 1.1's
-longer tree to the input pins' nets held during global placement and to the load return's clock
-lead. The tree's skew over all registers is 77.5 ps at SS.
+The ``core_clk`` insertion delay at SS is 29.3 ps longer than release 1.2's and 1.3's (320.6 ps,
+run S14), with the same skew over all registers, 77.4 ps at SS against 77.5 ps. The tree is built
+by the same rules as in release 1.3, with 2,807 buffers and inverters against 2,463 (the power
+splits of runs S24 and S14); the longer insertion was not traced further. The insertion delay is
+the same in both grades, since one layout serves both. Runs K6 to K24 (runs/clock_insertion.rst)
+traced release 1.1's longer tree to the input pins' nets held during global placement and to the
+load return's clock lead.
 
 The memories are clocked ahead of the registers that write them, and the input registers of the
 pass-through (60 ps) and the rename link (30 ps) are asked ahead of the mean, so that their hold is
@@ -504,6 +551,23 @@ case ``tests/cases/withdrawn_macro.v``. The kit copy that the flow uses has no v
 Open items
 ----------
 
+Release 2.0's layout passed every check of the sign-off command in both configurations in run
+S24 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and every own check of the
+project. For the chip:
+
+- The least hold of the block is +10.7 ps at FF, inside the slot calendar's scan chain
+  (runs/release_figures.rst); the least setup at 950 MHz is +21.1 ps at SS, from ``load_tag`` to
+  a landing-buffer clock gate, against the load return's absolute 590 ps budget.
+- The input registers stand up to 43.9 ps ahead of the mean clock arrival at SS, against limits
+  of 52.6 ps at 950 MHz and 58.8 ps at 850 MHz, so a change of the tree at the chip must keep
+  them there.
+- The ``scan_en`` tree's latency is 1,352 ps at SS (runs/release_figures.rst); sign-off does not
+  time it, because both modes hold it constant.
+
+Earlier releases' items below still hold unless release 2.0 changes them.
+
+For release 1.3:
+
 Release 1.3 was signed off in run S19 (``make signoff SIGNOFF_ARGS=--record`` from a clean
 checkout, both configurations) and in the release run S20 of the ECO's configuration. For the
 chip, beyond the items of release 1.2 below:
@@ -524,14 +588,14 @@ is empty. What you should still know:
   their slope against the slews is the model writer's; the model check shows the result at the
   slews of the constraints' driver.
 - The least hold of the block is +9.6 ps at FF, at the input ``scan_in[3]``
-  (runs/release_figures.rst).
+  (runs/release_figures.rst at commit 079f06d).
 - The input registers stand up to 47.0 ps ahead of the mean clock arrival, against a limit of
   58.8 ps, so a change of the tree at the chip must keep them there.
 - The static drop rests on the feed points and the placement rule stated above and on the memory
   power that sign-off charges. It is an estimate.
 - The ``scan_en`` tree is not timed by sign-off, because both modes hold it constant. Its slews are
   repaired in the flow and checked by sign-off's electrical check, and its latency is in
-  runs/release_figures.rst.
+  runs/release_figures.rst at commit 079f06d.
 - The abstract carries no antenna values, and the two-copy trial was not written to GDS or run
   through a DRC deck (runs/abstract_trial.rst). This router reaches a pin even under a whole-die
   obstruction (run T0), so the trial does not show that the open bands serve a router that keeps

@@ -261,7 +261,7 @@ placement and to the load return's 30 ps clock lead (runs K6 to K24, runs/clock_
 The port buffers are now fixed beside their pins before global placement, the load return is asked
 no lead and the rename link 30 ps, and leaf nets that the tree clocks too far ahead get one more
 buffer. ``scripts/power_split.py`` (``make power-split``) splits a sign-off run's power by cell
-group (runs/power_split_s6.rst, runs/power_split.rst). The hold repair mends only the ends that
+group (runs/power_split_s6.rst, and runs/power_split.rst at commit 079f06d). The hold repair mends only the ends that
 miss, setup repair's sized-up registers go back to the smallest size where they keep 45 ps, and the
 routed repair counts port budgets from the routed clock arrival as sign-off does (runs/power.rst).
 ``make abstract-trial`` passed on the released abstract (run T4). The model check's miss of S11 at

@@ -98,3 +98,19 @@ upper halfword written low, a W1C without lanes, an illegal size that writes, a 
 report, a write that beats a fabric reset, and registers that take the core reset. Run G6 saw all
 eight fail the bench on the merged RTL at 1.052 ns.
 
+
+Weaknesses
+----------
+
+These stand in release 2.0, and no test was added for them, because the bench and its cases are
+held unchanged by the specification from release 2.0 on:
+
+- Two mutants survive the bench in run S24 (both within the thresholds, 29 of 30 and 19 of 20):
+  the read enable of the payload register file ``u_payload_queue.u_sram_2`` held at 1, and
+  ``request_seen`` held at 1 in the status crossing's ``capture`` term. Read here, the first only
+  reads the memory in cycles whose data nothing takes, and the second recaptures the core status
+  while no request is pending, so that the last capture before the acknowledge is the one the
+  original makes. Neither was proven equivalent; each changes the power, not a port's cycle
+  behaviour, as far as this reading goes.
+- Sign-off's RTL comparison rests 6 of 47,718 compare points (``start_held`` bits of ready window
+  entries 14 and 15) on 20,000 random cycles, not on a proof (run S24).

@@ -8,7 +8,8 @@ power-split``) splits its instance table into cell groups by name and master, wi
 as ``make cell-count``, and traces each register's clock pin back to a clock gate or a clock port.
 A register's clock pin power is part of its own internal power. The script fails unless its groups
 add up to the run's ``power_mw`` within 0.01 mW. runs/power_split_s6.rst is its output for
-release 1.1 (run S6), and runs/power_split.rst for release 1.2 (run S14, the same layout as S12).
+release 1.1 (run S6), and runs/power_split.rst at commit 079f06d for release 1.2 (run S14, the same layout as S12);
+the file now holds release 2.0's split.
 
 The memories draw 82.7 mW of the block's 104.1 mW in S6, 44.0 mW of that from the specification's
 figures, and their share does not change with the layout. The logic draws the other 21.37 mW.

@@ -1551,3 +1551,4 @@ Records
    power_split
    eco_byte_writes
    plan_950
+   slvt_report
