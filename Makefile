@@ -291,16 +291,17 @@ $(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc_rule,$(grade))))
 
 # Models in a wrapper against the block's own port timing, one corner at a time, with each grade's constraints
 # One model a corner serves both grades, so each grade's check reads the same models.
+# Each grade's check is one shell line that starts with its mkdir: the grades are joined by foreach, so a second recipe
+# line here would land after the previous grade's final 'true' as its argument and never run (seen in run S24).
 define model_check_grade
-	@mkdir -p $(MODEL_CHECK_DIR)_$(1)
-	$(foreach corner,$(VIEW_CORNERS),SDC_FUNC=$(call grade_sdc,$(1),func) MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)_$(1) \
+	mkdir -p $(MODEL_CHECK_DIR)_$(1) && $(foreach corner,$(VIEW_CORNERS),SDC_FUNC=$(call grade_sdc,$(1),func) MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)_$(1) \
 		$(call run_layout_corner,block_ports,$(corner),_$(1)) && \
 		SDC_FUNC=$(call grade_sdc,$(1),func) MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)_$(1) \
 		$(call run_layout_corner,model_check,$(corner),_$(1)) &&) true
 endef
 
 model-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
-	$(foreach grade,$(VIEW_GRADES),$(call model_check_grade,$(grade)))
+	$(foreach grade,$(VIEW_GRADES),$(call model_check_grade,$(grade)) &&) true
 
 # Release figures from a finished sign-off run of this layout
 # RELEASE_RUN names the run whose report folder SIGNOFF_REPORTS holds. The targets read the final database and the
