@@ -13,7 +13,15 @@ Release 2.0 adds a 950 MHz grade (``core_clk`` period 1.052 ns at SS 0.63 V 100 
 1.3's outline and pins, with release 1.3's function. The byte-lane register writes, an ECO in
 release 1.3, now stand in the sources, and the layout is built anew from them. That one final
 layout is signed off at both grades, 950 MHz and 850 MHz. Its figures are in the README's targets
-table.
+table, from run S24 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 7fffb54:
+SIGNOFF PASS in both configurations). How the 950 MHz layout was planned and closed is in
+runs/plan_950.rst. Its release runs, one a configuration with the release bars, are still to be
+made; until then release 2.0 has no release commit.
+
+In release 2.0, ``make ci`` checks the grade files, runs the model's unit tests and the reset
+check, runs the sign-off command with the 950 MHz configuration on the lock, the design, the
+bench, coverage, mutants and the planted faults, and places the design at 950 MHz for the early
+run and the equivalence proof (run CI16, 863 s beside a sign-off run; CI15, 514 s alone).
 
 Release 1.3
 -----------

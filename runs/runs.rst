@@ -22,7 +22,8 @@ layout; B2 ran the held bench on the ECO's patched RTL, Q1 the equivalence check
 ECO's configuration, S19 of both configurations and S20 its release run. G1 to G7 built and judged the
 950 MHz grade (runs/plan_950.rst), where slack is the flow's own at the repair stage unless the row
 says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. S23 and S24 are
-whole sign-off runs of release 2.0's configurations.
+whole sign-off runs of release 2.0's configurations, S24b a model check on S24's build, and CI16
+a run of the CI script.
 
 .. list-table::
    :header-rows: 1
@@ -1526,6 +1527,39 @@ Records
      - -
      - 31,850
      - 69,980
+   * - CI16
+     - db16dcc
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, beside run S24: passed in 863 s (grade files, model tests, reset check, sign-off on lock, design, bench, coverage, mutants and faults at 950 MHz, placement, layout check, early run, equivalence proof EQUIVALENT)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S24
+     - 7fffb54
+     - 48
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build/ (4 h 32 min): the layout rebuilt (final DEF SHA-256 3e65d028b668219a), SIGNOFF PASS at 950 MHz (30 passed, faults 8 of 8) and at 850 MHz (30 passed, setup +116.1 ps); own checks passed but the 850 MHz model check, which the Makefile skipped (exit 2); logic power 23.44 mW at 950 MHz, SLVT 8.8%, IR 2.03%
+     - +21.1 (sign-off, 950 MHz)
+     - 0
+     - +10.7 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 69,980
+   * - S24b
+     - 094ef33, S24's build
+     - 48
+     - make model-check with the grades' checks each on one shell line: SS and FF models within 1.0 ps of the block at every port group with the 950 MHz and the 850 MHz constraints
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. toctree::
    :maxdepth: 1
