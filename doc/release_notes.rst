@@ -21,7 +21,8 @@ made; until then release 2.0 has no release commit.
 In release 2.0, ``make ci`` checks the grade files, runs the model's unit tests and the reset
 check, runs the sign-off command with the 950 MHz configuration on the lock, the design, the
 bench, coverage, mutants and the planted faults, and places the design at 950 MHz for the early
-run and the equivalence proof (run CI16, 863 s beside a sign-off run; CI15, 514 s alone).
+run and the equivalence proof (run CI17, 972 s, and CI16, 863 s beside a sign-off run, on this machine; CI15, 514 s, on
+the earlier one).
 
 Release 1.3
 -----------

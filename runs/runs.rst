@@ -23,7 +23,7 @@ ECO's configuration, S19 of both configurations and S20 its release run. G1 to G
 950 MHz grade (runs/plan_950.rst), where slack is the flow's own at the repair stage unless the row
 says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. S23 and S24 are
 whole sign-off runs of release 2.0's configurations, S24b a model check on S24's build, and CI16
-a run of the CI script.
+and CI17 runs of the CI script.
 
 .. list-table::
    :header-rows: 1
@@ -1531,6 +1531,17 @@ Records
      - db16dcc
      - 48
      - .ci/run on a fresh clone with an empty environment and HOME, beside run S24: passed in 863 s (grade files, model tests, reset check, sign-off on lock, design, bench, coverage, mutants and faults at 950 MHz, placement, layout check, early run, equivalence proof EQUIVALENT)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI17
+     - 060b148
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, alone on the machine: passed in 972 s, the same steps as CI16
      - -
      - -
      - -
