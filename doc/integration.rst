@@ -31,8 +31,9 @@ of views serves both grades. For the chip:
 - **Timing models.** The models at SS and FF are written from the 950 MHz functional constraints
   without ``set_driving_cell``, one corner a session. Their arcs are the block's own and do not
   depend on the period, except that an arc's check is read against the grade's clock; ``make
-  model-check`` holds them against the block with each grade's constraints. Every arc differs
-  from release 1.3's, since the cells and wires are new.
+  model-check`` holds them against the block with each grade's constraints (runs S24 and S24b,
+  within 1.0 ps at every port group). The arcs come from a new layout and were not compared with
+  release 1.3's models: replace those models, do not patch them.
 - **Power and IR drop at 950 MHz.** Sign-off's workload at TT draws 110.7 mW at 950 MHz, 23.4 mW
   of it in the logic (0.11 mW of that leakage) and 87.3 mW in the twelve memories as sign-off
   charges them (run S24, runs/power_split.rst). Release 1.3 drew 103.1 mW at 850 MHz, 20.33 mW in
@@ -43,9 +44,9 @@ of views serves both grades. For the chip:
   0.029 mW (release 1.2, run S14) to 0.110 mW. The ``core_clk`` insertion delay at SS is 349.9 ps,
   29.3 ps longer than release 1.3's (see Clocks): balance the chip's tree to the new figure.
 
-Figures elsewhere in these notes are release 2.0's where a table names a 2.0 run, and release 1.2's
-otherwise; release 1.2's figures for the clocks, supply and models do not hold for release 2.0.
-The release notes keep release 1.3's figures.
+The Supply and Clocks tables below give release 2.0's figures. The figures of the Timing models
+section (the correction of S13 and the derate comparison of D1) are release 1.2's and were not
+measured again on release 2.0. The release notes keep release 1.3's figures.
 
 Changes in release 1.3
 ----------------------
@@ -553,7 +554,8 @@ Open items
 
 Release 2.0's layout passed every check of the sign-off command in both configurations in run
 S24 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and every own check of the
-project. For the chip:
+project: all in S24 but the 850 MHz model check, which the Makefile skipped there and which
+passed in run S24b on S24's build. Its release runs are still to be made. For the chip:
 
 - The least hold of the block is +10.7 ps at FF, inside the slot calendar's scan chain
   (runs/release_figures.rst); the least setup at 950 MHz is +21.1 ps at SS, from ``load_tag`` to

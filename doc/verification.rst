@@ -107,10 +107,10 @@ held unchanged by the specification from release 2.0 on:
 
 - Two mutants survive the bench in run S24 (both within the thresholds, 29 of 30 and 19 of 20):
   the read enable of the payload register file ``u_payload_queue.u_sram_2`` held at 1, and
-  ``request_seen`` held at 1 in the status crossing's ``capture`` term. Read here, the first only
-  reads the memory in cycles whose data nothing takes, and the second recaptures the core status
-  while no request is pending, so that the last capture before the acknowledge is the one the
-  original makes. Neither was proven equivalent; each changes the power, not a port's cycle
-  behaviour, as far as this reading goes.
+  ``request_seen`` held at 1 in the status crossing's ``capture`` term. A reading of the status
+  crossing's RTL suggests that the second only recaptures the core status while no request is
+  pending, so that the last capture before the acknowledge is the one the original makes. The
+  first was not analysed past the payload queue: whether a read in a cycle without a read
+  request can reach an engine beat was not traced. Neither was proven equivalent.
 - Sign-off's RTL comparison rests 6 of 47,718 compare points (``start_held`` bits of ready window
   entries 14 and 15) on 20,000 random cycles, not on a proof (run S24).
