@@ -152,6 +152,7 @@ class Simulator:
         self.landing = [None] * TAGS
         self.entries_free = WINDOW_ENTRIES
         self.pairs_free = PAYLOAD_PAIRS
+        self.held_credit = True
         self.pair_waits = []
         self.beat_mopas = {}
         self.uops = []
@@ -418,10 +419,12 @@ class Simulator:
             self.time += 1
 
         # Load rename_ready for the next cycle
+        # Credits count in run cycles: a hold cycle loads rename_ready from the credit condition of the last run cycle.
         hold_next = not self.can_issue(self.time, cycle + 1)
         taken_pair = 1 if lanes else 0
-        self.ready = (not hold_next and self.entries_free - lanes >= 2
-                      and self.pairs_free - taken_pair >= 1)
+        if run:
+            self.held_credit = self.entries_free - lanes >= 2 and self.pairs_free - taken_pair >= 1
+        self.ready = not hold_next and self.held_credit
         self.entries_free += booked - lanes
         self.pairs_free -= taken_pair
         assert 0 <= self.entries_free <= WINDOW_ENTRIES

@@ -20,7 +20,7 @@ module ahb_registers #(
   output logic [31:0] hrdata,
   output logic [31:0] latency,
   input  logic        report_valid,
-  input  logic [63:0] report_status,
+  input  logic [66:0] report_status,
   output logic        irq
 );
 
@@ -118,15 +118,22 @@ module ahb_registers #(
   end
 
   // take the status report
+  logic        report_configured;
+  logic        report_duplicate_event;
+  logic        report_late_event;
   logic [15:0] report_duplicate;
   logic [15:0] report_late;
   logic [31:0] report_latency;
 
+  assign report_configured = report_status[66];
+  assign report_duplicate_event = report_status[65];
+  assign report_late_event = report_status[64];
   assign report_duplicate = report_status[63:48];
   assign report_late = report_status[47:32];
   assign report_latency = report_status[31:0];
 
   logic        report_seen;
+  logic        core_configured;
   logic [15:0] late_count;
   logic [15:0] duplicate_count;
   logic [31:0] applied_latency;
@@ -143,11 +150,13 @@ module ahb_registers #(
   always_ff @(posedge report_clk) begin
     if (reset) begin
       report_seen <= 1'b0;
+      core_configured <= 1'b0;
       late_count <= '0;
       duplicate_count <= '0;
       applied_latency <= '0;
     end else begin
       report_seen <= 1'b1;
+      core_configured <= report_configured;
       late_count <= report_late;
       duplicate_count <= report_duplicate;
       applied_latency <= report_latency;
@@ -161,9 +170,12 @@ module ahb_registers #(
   logic duplicate;
   logic current;
 
-  assign late_set = report_valid && (report_late != late_count) && (report_late != '0);
-  assign duplicate_set = report_valid && (report_duplicate != duplicate_count)
-                      && (report_duplicate != '0);
+  // A report sets a bit on an event since the last report, which counts stopped at 65,535 still carry, or on a
+  // count that changed to a value other than 0, which after a fabric reset is every count that is not 0.
+  assign late_set = report_valid && (report_late_event
+                                     || ((report_late != late_count) && (report_late != '0)));
+  assign duplicate_set = report_valid && (report_duplicate_event
+                                          || ((report_duplicate != duplicate_count) && (report_duplicate != '0)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -175,7 +187,9 @@ module ahb_registers #(
     end
   end
 
-  assign current = report_seen && (applied_latency == latency);
+  // The core holds LATENCY only once it has applied a snapshot of it; its latency after a reset is no value of the
+  // register.
+  assign current = report_seen && core_configured && (applied_latency == latency);
 
   // raise the interrupt
   always_ff @(posedge clk) begin

@@ -308,13 +308,27 @@ module intake (
     end
 
     // Load rename_ready
+    // Credits count in run cycles. A hold cycle therefore loads rename_ready from the credit condition of the last run
+    // cycle, as that cycle would have loaded it without the hold: the counts have since taken the bookings and the
+    // pair releases of that run cycle, which first count two run cycles after it.
     logic window_ok;
     logic payload_ok;
+    logic credit_ok;
+    logic held_credit_ok;
     logic rename_ready_next;
 
     assign window_ok = window_free >= 7'd2 + {5'd0, accept_count};
     assign payload_ok = pair_free_count > {6'd0, accept};
-    assign rename_ready_next = !port_reset && configured && run_next && window_ok && payload_ok;
+    assign credit_ok = run ? (window_ok && payload_ok) : held_credit_ok;
+    assign rename_ready_next = !port_reset && configured && run_next && credit_ok;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_credit_ok <= 1'b0;
+        end else if (run) begin
+            held_credit_ok <= window_ok && payload_ok;
+        end
+    end
 
     always_ff @(posedge clk) begin
         rename_ready <= rename_ready_next;

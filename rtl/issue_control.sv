@@ -23,7 +23,8 @@ module issue_control #(
 
     input  logic                              duplicate_landing,
     input  logic [1:0]                        duplicate_tag,
-    output logic [63:0]                       core_status
+    input  logic                              status_taken,
+    output logic [66:0]                       core_status
 );
 
     localparam int ROW_BITS = $clog2(CALENDAR_DEPTH);
@@ -101,7 +102,11 @@ module issue_control #(
     logic late_event;
     logic late_clock;
 
-    assign late_event = run && !run_next && (late_count != 16'hffff);
+    logic late_fill;
+
+    // The count stops at 65,535; the sticky bit takes every late fill from its event flag below.
+    assign late_fill = run && !run_next;
+    assign late_event = late_fill && (late_count != 16'hffff);
 
     clock_gate u_late_gate (
         .clk        (clk),
@@ -144,6 +149,24 @@ module issue_control #(
         end
     end
 
-    assign core_status = {duplicate_count, late_count, applied_latency};
+    // Flag events since the status crossing last took the report
+    // A flag is set by each event and cleared when the crossing takes the report, unless an event comes in that cycle,
+    // so every event reaches the sticky bits however far the counts have gone.
+    logic late_flag;
+    logic duplicate_flag;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            late_flag <= 1'b0;
+            duplicate_flag <= 1'b0;
+        end else begin
+            late_flag <= late_fill || (late_flag && !status_taken);
+            duplicate_flag <= (duplicate_events != 2'd0) || (duplicate_flag && !status_taken);
+        end
+    end
+
+    // The report carries whether the core holds an applied configuration, so that an applied latency of 0 can be told
+    // from the reset value.
+    assign core_status = {configured, duplicate_flag, late_flag, duplicate_count, late_count, applied_latency};
 
 endmodule

@@ -3,12 +3,13 @@
 module status_crossing (
   input  logic        core_clk,
   input  logic        core_reset,
-  input  logic [63:0] core_status,
+  input  logic [66:0] core_status,
+  output logic        status_taken,
   input  logic        fabric_clk,
   input  logic        fabric_reset,
   input  logic        scan_en,
   output logic        report_valid,
-  output logic [63:0] report_status
+  output logic [66:0] report_status
 );
 
   // After a reset of one side alone the fabric can still take an acknowledge from before it, up
@@ -34,10 +35,11 @@ module status_crossing (
   logic [HOLD_CYCLES-2:0] acknowledge_history;
   logic                   quiet;
   logic                   capture;
-  logic [63:0]            held_status;
+  logic [66:0]            held_status;
 
   assign quiet = !acknowledge && !(|acknowledge_history);
   assign capture = request_seen && !loaded && quiet;
+  assign status_taken = capture;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

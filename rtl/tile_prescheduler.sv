@@ -93,7 +93,8 @@ module tile_prescheduler #(
     logic [31:0] landing_full;
     logic duplicate_landing;
     logic [1:0] duplicate_tag;
-    logic [63:0] core_status;
+    logic [66:0] core_status;
+    logic status_taken;
 
     assign issue_enable = run && !reset_stage && !core_reset;
     assign pipeline_empty = intake_empty && window_empty && calendar_empty;
@@ -118,6 +119,7 @@ module tile_prescheduler #(
         .applied_latency  (applied_latency),
         .duplicate_landing(duplicate_landing),
         .duplicate_tag    (duplicate_tag),
+        .status_taken     (status_taken),
         .core_status      (core_status)
     );
 
@@ -412,7 +414,7 @@ module tile_prescheduler #(
     logic fabric_reset;
     logic [31:0] fabric_latency;
     logic report_valid;
-    logic [63:0] report_status;
+    logic [66:0] report_status;
 
     assign fabric_reset = !fabric_rst_n;
 
@@ -455,6 +457,7 @@ module tile_prescheduler #(
         .core_clk     (core_clk),
         .core_reset   (core_reset),
         .core_status  (core_status),
+        .status_taken (status_taken),
         .fabric_clk   (fabric_clk),
         .fabric_reset (fabric_reset),
         .scan_en      (scan_en),
