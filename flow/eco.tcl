@@ -217,9 +217,11 @@ foreach {layers share} $route_adjustments {
 global_route -start_incremental
 
 # Repair limits, then setup at slow, then hold at both corners
+# Hold repair keeps the setup margin as well, because resizing a cell for hold can otherwise take an input path's setup
+# slack far below it.
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}[options_for repair_timing_routed]
-repair_timing -hold -hold_margin $eco_hold_margin {*}[options_for repair_hold_routed]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}[options_for repair_hold_routed]
 foreach inst $scan_enable_buffers {
     $inst setDoNotTouch 0
 }
