@@ -544,10 +544,21 @@ constraints, without input drivers, once with the derates and once without:
 Withdrawn memory
 ----------------
 
-No ``fakeram_256x128`` is in the synthesized netlist, the final netlist, the final DEF or the GDS.
-``scripts/check_withdrawn.py`` searches each of them for the withdrawn shape by name and by size,
-in the synthesis, at ``make gds``, at ``make views`` and in ``make signoff``, and fails on the test
-case ``tests/cases/withdrawn_macro.v``. The kit copy that the flow uses has no view of that memory.
+The kit copy that the flow uses has no view of ``fakeram_256x128``, and no memory of its shape
+(256 words x 128 bits) is in the synthesized netlist, the final netlist, the final DEF or the GDS.
+``scripts/check_withdrawn.py`` checks each of them in the synthesis, at ``make gds``,
+at ``make views`` and in ``make signoff``. It reads the masters of the netlist's instances, the
+DEF's components and the GDS's cells, and it fails on a master named ``fakeram_256x128``, on a
+memory of 256 words x 128 bits under any name, and on a master that no LEF describes. The words and
+bits of a macro come from its LEF (the ``depth`` and ``width`` properties, or else the address and
+output pins) and from the memory group of its Liberty view, and the check fails when any of them
+gives the withdrawn shape. The memories are empty cells in the GDS, so their size is read from the
+LEF of the same name. The check fails on the test case ``tests/cases/withdrawn_macro.v``.
+
+The layout check (``scripts/check_layout.py``) sizes the macros of the placed or final DEF from
+their LEF in the same way. It fails on any macro (``CLASS BLOCK``) other than ``fakeram_256x64``
+and ``fakeregfile_64x64``, on a macro of the withdrawn shape, and unless there are exactly eight
+tile bank and four payload macros.
 
 Open items
 ----------

@@ -7,9 +7,12 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from check_withdrawn import WITHDRAWN, WITHDRAWN_SHAPE, describe, memory_shapes, read_lef_macros
+
 WEST = ("rename_", "ahb_", "core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n", "scan_")
 EAST = ("engine_", "load_")
 CLOCK_PORTS = ("core_clk", "fabric_clk")
+MACROS = ("fakeram_256x64", "fakeregfile_64x64")
 OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "H", "L", "SN", "CON"}
 
 
@@ -144,16 +147,27 @@ def check_floorplan(report, design, sizes, settings):
     return (x0, y0, x1, y0 + height)
 
 
-def check_macros(report, design, sizes, settings, core):
+def check_macros(report, design, sizes, shapes, settings, core):
+    # Macro masters by name and size
+    instances = defaultdict(list)
+    for name, component in design.components.items():
+        if component["master"] in shapes or component["master"] not in sizes:
+            instances[component["master"]].append(name)
+    for master, names in sorted(instances.items()):
+        if master not in sizes:
+            report.check(False, f"{master}: {len(names)} placed, first {names[0]}, and no LEF describes it")
+            continue
+        report.check(master in MACROS, f"{master}: {len(names)} placed" + ("" if master in MACROS else f", first {names[0]}, where only {' and '.join(MACROS)} are expected"))
+        withdrawn = master == WITHDRAWN or WITHDRAWN_SHAPE in shapes[master]
+        report.check(bool(shapes[master]) and not withdrawn, f"{master} is {describe(shapes[master])} (the withdrawn {WITHDRAWN} is {describe({WITHDRAWN_SHAPE})})")
+
     halo = float(settings["macro_halo"])
     banks = {}
     payload = {}
     for name, component in design.components.items():
         master = component["master"]
-        if master not in ("fakeram_256x64", "fakeregfile_64x64"):
+        if master not in MACROS:
             continue
-        if "256x128" in master:
-            report.check(False, f"{name} is the withdrawn memory")
         bank = re.match(r"u_tile_regfile\.u_sram_(\d)\.u_macro$", name)
         queue = re.match(r"u_payload_queue\.u_sram_(\d)\.u_macro$", name)
         if master == "fakeram_256x64" and bank:
@@ -359,12 +373,13 @@ def main():
     try:
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(args.lef)
+        shapes = memory_shapes(read_lef_macros([Path(path) for path in args.lef]), {})
         print(f"check_layout: reading {args.floorplan}")
         floorplan = Def(args.floorplan)
         core = check_floorplan(report, floorplan, sizes, settings)
         print(f"check_layout: reading {args.placed}")
         placed = Def(args.placed)
-        check_macros(report, placed, sizes, settings, core)
+        check_macros(report, placed, sizes, shapes, settings, core)
         check_pins(report, placed, settings, core)
         check_layers(report, placed, settings)
         check_port_buffers(report, placed, settings)
