@@ -115,7 +115,8 @@ Ports
      - 5
      - core
      - east
-     - the released tag; holds its last value while ``load_release_valid`` is low
+     - the released tag; holds its last value while ``load_release_valid`` is low, except at the
+       first edge that samples ``core_rst_n`` low
    * - ``engine_valid``
      - out
      - 2
@@ -195,7 +196,9 @@ Load return
 
 A landing is a cycle with ``load_valid`` and ``load_ready`` high. Data may land before its FILL
 reaches intake. For a FILL whose slot issues in cycle ``c``, the data must land in cycle ``c - 2`` or
-earlier, or the slot holds (a late fill). The tag is released by a pulse in cycle ``c + 1``.
+earlier, or the slot holds (a late fill). The tag is released by a pulse in cycle ``c + 1``, unless
+the first edge that samples a core reset ends cycle ``c`` (see :doc:`plan`, reset of one domain
+alone).
 
 The load unit must keep to two rules. A tag is not reused for a new load until its release has
 been seen. A core reset cancels every outstanding tile load in the load unit, including one that is
@@ -258,33 +261,45 @@ Release 1.2 and earlier wrote all four bytes from ``ahb_hwdata`` at any size and
      - ``LATENCY``
      - RW
      - 0x20181008
-     - latency of class k in bits 8k+7:8k, in core cycles (reset 8, 16, 24, 32)
+     - latency of class k in bits 8k+7:8k, in core cycles (reset 8, 16, 24, 32). A class-k FILL
+       takes no slot before its intake time plus this latency, and its data must land two cycles
+       before its slot issues. Set a class to the load's cycles from the FILL's acceptance to its
+       data's landing, plus 2, to avoid late fills.
    * - 0x0C
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``CURRENT`` (RO): the core holds the value of ``LATENCY``; [1] ``LATE`` (W1C): a late
-       fill happened; [2] ``DUPLICATE`` (W1C): a landing was dropped on a full entry or a FILL
-       arrived with a tag still in flight
+     - [0] ``CURRENT`` (RO): the core's last report shows the value of ``LATENCY`` applied and
+       no snapshot pending; [1] ``LATE`` (W1C): a late fill happened; [2] ``DUPLICATE`` (W1C): a
+       landing was dropped on a full entry or a FILL arrived with a tag still in flight
    * - 0x10
      - ``LATE_COUNT``
      - RO
      - 0
-     - [15:0] late fills since core reset, as last reported by the core
+     - [15:0] late fills since core reset, as last reported by the core; stops at 65,535
    * - 0x14
      - ``DUPLICATE_COUNT``
      - RO
      - 0
-     - [15:0] duplicate events since core reset, as last reported by the core
+     - [15:0] duplicate events since core reset, as last reported by the core; stops at 65,535
    * - 0x18
      - ``DEPTH``
      - RO
      - ``CALENDAR_DEPTH``
      - [7:0] calendar depth
 
-``LATE`` and ``DUPLICATE`` are set when a status report from the core carries a count that differs
-from the previous report and is not zero. A core reset therefore sets neither. ``ahb_irq`` is
+A status report from the core sets ``LATE`` (``DUPLICATE``) when it carries an event of its kind
+since the crossing took the previous report, or when its count differs from the previous report
+and is not 0. Every late fill and every duplicate therefore sets its bit, also once its count has
+stopped at 65,535, and a core reset sets neither. An event reaches the counts and the sticky bits
+within 34 ns. In the worst case the event comes in the cycle in which the crossing captures the
+status, and the next handshake carries it, at most ten fabric and eleven core cycles from the
+event's cycle in all (32.9 ns at 850 MHz). ``ahb_irq`` is
 ``(STATUS[1] & CONTROL[0]) | (STATUS[2] & CONTROL[1])``, from a flop.
+
+During a core reset, and until the core's first report after it, ``CURRENT`` and the counts show
+the core's last report from before the reset. From that report on, ``CURRENT`` reads 0 until the
+core has applied ``LATENCY`` again, and the counts start again from 0.
 
 Where requests meet
 -------------------
@@ -309,8 +324,13 @@ Where requests meet
    * - a FILL whose tag is still held by an older FILL
      - counted as a duplicate; the data of both FILLs is undefined
    * - an AHB write to ``LATENCY`` while the core takes a snapshot
-     - the snapshot holds the old or the new value, and a later snapshot the new one; the core
-       applies a value only with the block empty, so the order is free and the result the same
+     - the snapshot holds the old or the new value, and a later snapshot the new one. Only a beat
+       accepted after ``STATUS.CURRENT`` reads 1 is sure to use the new value
+   * - a write to ``LATENCY`` that restores the value the core holds, before ``CURRENT`` has read
+       1 for an earlier write
+     - ``CURRENT`` can read 1 from a report taken before the core saw the earlier write, while the
+       core applies the earlier value for a time and accepts beats with it. Wait for ``CURRENT``
+       after each write before the next
    * - ``LATENCY`` written as several narrow writes (from release 1.3)
      - each write changes ``LATENCY`` on its own, so between two writes the core may take and
        apply a value with the new bytes of the earlier writes and the old bytes of the rest; write

@@ -223,18 +223,20 @@ the third rising edge that samples ``core_rst_n`` high.
 Intake credits
 ~~~~~~~~~~~~~~
 
-A beat takes one payload pair, whatever its lanes hold, and one window entry for each valid lane.
-Both are counted as taken from the cycle after the beat is accepted. A window entry is counted free
-again from the cycle after its booking. A payload pair is counted free again from the second run
-cycle after the last of its MOPAs issues, or from the cycle after the window write if the beat
-holds no MOPA; the extra cycle keeps the payload write of a new beat off the read of the last one.
+The payload queue holds 64 pairs, one a row. A beat takes one payload pair, whatever its lanes
+hold, and one window entry for each valid lane. Both are counted as taken from the cycle after the
+beat is accepted. A window entry is counted free again from the run cycle after its booking. A
+payload pair is counted free again from the second run cycle after the last of its MOPAs issues,
+or from the run cycle after the window write if the beat holds no MOPA. The extra cycle keeps the
+payload write of a new beat off the read of the last one.
 
 ``rename_ready`` is a flop. In cycle ``c`` it is loaded with the conditions below, which then hold
 ``rename_ready`` in cycle ``c + 1``: the core is out of reset, the configuration is applied with no
-snapshot pending, cycle ``c + 1`` is not a hold cycle, and the free counts of cycle ``c``, less
-what the beat accepted in cycle ``c`` takes, leave at least two window entries and at least one
-payload pair. A booking or a release in cycle ``c`` therefore first counts for ``rename_ready`` in
-cycle ``c + 2``.
+snapshot pending, cycle ``c + 1`` is not a hold cycle, and the free counts of cycle ``c`` (of the
+last run cycle before it, if ``c`` is a hold cycle), less what the beat accepted in that cycle
+takes, leave at least two window entries and at least one payload pair. A booking or a release in
+run cycle ``c`` therefore first counts for ``rename_ready`` in the second run cycle after ``c``,
+however many hold cycles lie between.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -243,9 +245,16 @@ The latency classes live in the fabric domain's ``LATENCY`` register. The core t
 snapshot of it through a four-phase handshake of two-flop synchronizers, again and again. When a
 snapshot differs from the applied configuration, the snapshot is pending: rename_ready falls, the
 intake stages, the window and the calendar drain, and the snapshot is applied in the first cycle
-in which they are all empty. rename_ready then rises again. One stream thus never sees two
-latency settings between two empty points, and a write while the block is idle takes effect
-before the next beat is accepted.
+in which rename_ready is low and they are all empty. rename_ready rises two cycles later. One
+stream thus never sees two latency settings between two empty points.
+
+A write to ``LATENCY`` makes a differing snapshot pending within 28 ns of the end of its data
+phase. The worst case is a write that ends at the fabric edge at which the crossing captures
+``LATENCY``, so that this snapshot carries the old value and the next handshake the new one. The
+two take at most eight fabric and ten core cycles, 27.8 ns at 850 MHz and 26.5 ns at 950 MHz.
+A beat accepted after ``STATUS.CURRENT`` reads 1 uses the new value, provided that the write
+waited for ``CURRENT`` to read 1 after the write before it. One accepted earlier may use the old
+or the new value, so wait for ``CURRENT`` before work that needs the new value.
 
 Clocks, resets and modes
 ------------------------
@@ -325,14 +334,19 @@ scan flop.
        configuration. The tile register file and payload macros keep their contents.
        ``rename_ready``, ``load_ready`` and ``engine_valid`` are low from the first edge at which
        the reset is sampled. ``load_ready`` rises at the third rising edge that samples
-       ``core_rst_n`` high, one edge after the reset pipeline releases. ``rename_ready`` rises once the first snapshot of the configuration has been
-       applied. Every outstanding tile load is cancelled by the same reset in the load unit, so
-       no return from before the reset is presented afterwards. The pass-through keeps running.
+       ``core_rst_n`` high, one edge after the reset pipeline releases. ``rename_ready`` rises
+       once the first snapshot of the configuration has been applied. The slot that issues in
+       the cycle that ends with the first edge that samples the reset still writes its FILL's
+       row, with no release, and every later slot is cancelled. Every outstanding tile load is
+       cancelled by the same reset in the load unit, so no return from before the reset is
+       presented afterwards. The pass-through keeps running.
    * - ``fabric_rst_n``
      - Resets the AHB-Lite slave and its registers directly, with no synchronizer, so an address
        phase in the first cycle after release is taken normally. The core keeps running with its
        applied configuration. Its next snapshot then shows the register defaults, which it takes
-       as a change (drain, then apply) if they differ.
+       as a change (drain, then apply) if they differ. Until the core's next status report,
+       ``CURRENT`` and the counts read 0. That report sets ``LATE`` and ``DUPLICATE`` where its
+       counts are not 0.
 
 Pass-through
 ~~~~~~~~~~~~
