@@ -60,3 +60,6 @@ run_layout_mode_corner = VIEW_MODE=$(2) VIEW_CORNER=$(3) laypnr -threads $(THREA
 
 # Timing session of one sign-off corner (SS, TT or FF), which the script reads from TIMING_CORNER, logged into folder $(3)
 run_timing_corner = TIMING_CORNER=$(2) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(3)/$(1)_$(2).log flow/$(1).tcl
+
+# Bench run of one plusargs entry, with the tops in $(2) and the plusargs in $(3)
+run_bench = poppy sim -f $(1) $(foreach top,$(2),--top $(top)) --seed 1 --timescale 1ns/1ps $(3)
