@@ -41,6 +41,8 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 # The memories have abstracts only, and stay empty cells in the GDS
 GDS_ALLOW_EMPTY := fakeram_.*|fakeregfile_.*
+# Views that give the withdrawn-memory check each master's size
+WITHDRAWN_VIEWS = --lef $(CELL_LEFS) $(MACRO_LEFS) --lib $(MACRO_LIBS)
 
 # Sign-off runs its checks side by side, one core each
 SIGNOFF_JOBS ?= 8
@@ -84,7 +86,7 @@ $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth | $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(FLOW_DIR)/logs
 	$(run_synthesis) 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
 	$(call run_reference,$(FLOW_DIR)/1_synth_ref.v) > $(FLOW_DIR)/logs/1_synth_ref.log 2>&1
-	python3 scripts/check_withdrawn.py $@
+	python3 scripts/check_withdrawn.py $@ $(WITHDRAWN_VIEWS)
 	python3 scripts/check_vt_share.py $@
 
 # Synthesized cells by unit, from a separate synthesis that keeps the units apart
@@ -181,7 +183,7 @@ define merge_gds
 	python3 scripts/merge_gds.py --def $(1)/6_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
 		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
 		--pin-datatype 251 --drawn-datatype 0 -o $(1)/6_final.gds 2>&1 | tee $(1)/logs/gds.log
-	python3 scripts/check_withdrawn.py $(1)/6_final.v $(1)/6_final.def $(1)/6_final.gds
+	python3 scripts/check_withdrawn.py $(1)/6_final.v $(1)/6_final.def $(1)/6_final.gds $(WITHDRAWN_VIEWS)
 endef
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
@@ -212,12 +214,12 @@ views: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(VIEW_FILES) $(VIEW_CHEC
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-	python3 scripts/check_withdrawn.py $@
+	python3 scripts/check_withdrawn.py $@ $(WITHDRAWN_VIEWS)
 
 $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final.v $@
-	python3 scripts/check_withdrawn.py $@
+	python3 scripts/check_withdrawn.py $@ $(WITHDRAWN_VIEWS)
 
 # Abstract with pins, obstructions and supply pins, held to the final DEF and to the committed pin rectangles at the die
 # edge, which every release keeps
@@ -410,18 +412,50 @@ eqcheck: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP)_950.toml --early $(FLOW_DIR)/3_place.def
 
-# Case files where the held bench reads them
-# The bench as the specification holds it reads its cases from the folder of release 1.3's patched source copy, so a copy
-# of tests/cases is placed there ahead of every run of the bench.
-BENCH_CASES := build/eco/byte_writes/src/tests/cases
+# Every bench run at other calendar depths, outside sign-off
+# Each depth gets its own case files from the model and its own build of the RTL, in which a defparam module sets
+# CALENDAR_DEPTH. The runs are those of the grade's design file, at its core period.
+BENCH_DEPTHS ?= 64 96
+BENCH_DEPTH_DIR ?= build/bench_depths
+BENCH_DESIGN := design$(GRADE_SUFFIX).json
+BENCH_FILES = sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_R.v $(RTL_FILES) \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 
-.PHONY: bench-cases
-bench-cases:
-	rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES))
-	cp -r tests/cases $(BENCH_CASES)
+# Write the cases of one depth
+$(BENCH_DEPTH_DIR)/%/cases/workload.txt: model/cases.py model/prescheduler.py
+	@mkdir -p $(@D)
+	python3 model/cases.py --depth $* --out $(@D) > $(BENCH_DEPTH_DIR)/$*/cases.log
+
+.PHONY: bench-depths
+bench-depths: $(foreach depth,$(BENCH_DEPTHS),$(BENCH_DEPTH_DIR)/$(depth)/cases/workload.txt)
+	@status=0; \
+	for depth in $(BENCH_DEPTHS); do \
+		dir=$(BENCH_DEPTH_DIR)/$$depth; \
+		printf 'module bench_depth;\n  defparam tile_prescheduler_tb.dut.CALENDAR_DEPTH = %s;\nendmodule\n' $$depth > $$dir/depth.sv; \
+		printf '%s\n' $(BENCH_FILES) $$dir/depth.sv > $$dir/files.f; \
+		python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $$dir/runs.txt; \
+		while read -r run; do \
+			log=$$dir/$$(echo "$$run" | tr -d '+' | tr ' =' ',_').log; \
+			start=$$(date +%s.%N); \
+			timeout 600 $(call run_bench,$$dir/files.f,tile_prescheduler_tb bench_depth,$$run +case_folder=$$dir/cases \
+				+depth=$$depth +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+			code=$$?; \
+			seconds=$$(python3 -c "import time; print(f'{time.time() - $$start:.1f}')"); \
+			if [ $$code -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+				figure=$$(grep -h '^FIGURE slotted_per_cycle' $$log); \
+				echo "bench-depths: depth $$depth, $$run: pass in $$seconds s$${figure:+, $$figure}"; \
+			else \
+				echo "bench-depths: depth $$depth, $$run: FAIL in $$seconds s, see $$log"; \
+				grep -m 1 'BENCH FAIL' $$log; \
+				status=1; \
+			fi; \
+		done < $$dir/runs.txt; \
+	done; \
+	exit $$status
 
 # Checks of every landing
-ci: bench-cases
+ci:
 	python3 scripts/grade_files.py --check
 	python3 -m unittest discover -s model
 	$(MAKE) reset-check
@@ -490,7 +524,7 @@ REPORTS_950 := build/signoff/$(TOP)_950
 # Logic power at TT on the workload at 950 MHz: release 1.3's 20.33 mW scaled by 950/850, with 10% added
 LOGIC_POWER_LIMIT_MW := 25.0
 
-signoff: $(FLOW_DIR)/6_final.gds views bench-cases
+signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
 	python3 scripts/grade_files.py --check || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -501,7 +535,7 @@ signoff: $(FLOW_DIR)/6_final.gds views bench-cases
 		--logic-limit $(LOGIC_POWER_LIMIT_MW) -o $(FIGURES_DIR)/power_split.rst || status=1; \
 	$(MAKE) vt-report || status=1; \
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
-		$(FLOW_DIR)/6_final.gds || status=1; \
+		$(FLOW_DIR)/6_final.gds $(WITHDRAWN_VIEWS) || status=1; \
 	python3 scripts/check_vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) reset-check-netlist NETLIST=$(FLOW_DIR)/6_final.v || status=1; \

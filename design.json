@@ -62,7 +62,7 @@
       "+test=random_1",
       "+test=random_2",
       "+test=backpressure",
-      "+test=late_fill",
+      "+test=late_fill +saturate_duplicates",
       "+test=directed",
       "+test=full_window",
       "+test=calendar_sweep",

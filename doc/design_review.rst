@@ -47,7 +47,8 @@ First review
      - medium
      - The issue row counts modulo ``CALENDAR_DEPTH``; a booking row is the issue row plus the
        offset with one conditional subtract.
-     - bench runs at depths 48, 64 and 96 (``make bench-depths``, outside sign-off)
+     - every bench run at depth 48 in sign-off, and at depths 64 and 96 on cases that the model
+       writes for each depth (``make bench-depths``, outside sign-off)
    * - DR-5
      - One beat carries FILLs of banks 0 and 2 with the same predicted landing; lane 1 sees no
        shared bank and books the same slot, whose single write entry then holds two FILLs.
@@ -60,7 +61,8 @@ First review
      - high
      - Schedule time stops with the pointer, and every time in the scheduler counts in schedule
        time.
-     - ``+test=late_fill``: after each hold the engine beats equal the model's, shifted by the hold
+     - ``+test=late_fill +saturate_duplicates``: after each hold the engine beats equal the
+       model's, shifted by the hold
    * - DR-7
      - With a reset synchronizer on ``fabric_rst_n``, an AHB write in the first cycle after
        release is lost.
@@ -128,8 +130,11 @@ Second review
      - high
      - Intake, eligibility, selection and booking stand still with schedule time. Because the
        hold is known a cycle ahead, ``rename_ready`` is already low in the first hold cycle and
-       no skid buffer is needed.
-     - ``+test=late_fill`` (a beat offered through each hold)
+       no skid buffer is needed. The intake credits count in run cycles, so the beat after a hold
+       is accepted at the same schedule time as without it.
+     - ``+test=late_fill +saturate_duplicates`` (a beat offered through each hold);
+       ``+test=full_window``, segment ``late_beyond_horizon`` (holds that meet the window credit
+       limit)
    * - 5
      - Eligibility two cycles after booking limits an accumulator chain to one booking in three
        cycles, 1.33 micro-ops per cycle over four chains.

@@ -6,10 +6,7 @@ reference model in ``model/``. The model is cycle-accurate for everything that t
 takes a micro-op stream with the cycles at which rename offers each beat, the load landings and
 the latency registers, and gives the cycle in which each beat is accepted, each MOPA's issue cycle
 and engine beat, and each tag release. The bench compares every port event with the model's cases, cycle for cycle.
-It reads them from ``build/eco/byte_writes/src/tests/cases/``, the folder of release 1.3's patched
-source copy, which the bench as the specification holds it still names, so ``make bench-cases``
-copies ``tests/cases`` there ahead of ``make ci`` and ``make signoff``. A run without that copy
-fails at its first case file (run S23).
+It reads them from ``tests/cases``, or from the folder that ``+case_folder`` names.
 
 Case files
 ----------
@@ -25,9 +22,11 @@ own cycle 0, which is the first core cycle in which the bench may offer a beat.
      - meaning
    * - ``segment NAME LATENCY START``
      - a new segment; ``LATENCY`` is the value of the ``LATENCY`` register (8 hex digits).
-       ``START`` is ``idle`` (the previous segment's expected events have all been seen) or
+       ``START`` is ``idle`` (the previous segment's expected events have all been seen),
        ``overlap`` (the previous segment's beats have all been accepted, and the ``LATENCY`` write
-       is made while its micro-ops are still in flight)
+       is made while its micro-ops are still in flight) or ``ready`` (the segment follows
+       power-up or a core reset, and ``LATENCY``, which must differ from the register, is written
+       in the first cycle with ``rename_ready`` high)
    * - ``beat CYCLE MASK UOP0 UOP1``
      - a beat offered from cycle ``CYCLE``, or from the cycle after the previous beat was
        accepted if that is later, and held until accepted; ``MASK`` is ``rename_valid``;
@@ -71,7 +70,9 @@ A segment is complete when every ``accept``, ``engine`` and ``release`` event ha
 cycle and no other engine beat or release has appeared. For a segment that starts ``idle`` the
 bench waits ten quiet cycles after the previous one, checks that ``STATUS.CURRENT`` is set, writes
 ``LATENCY`` if it differs and polls ``STATUS.CURRENT`` again, and waits for ``rename_ready``. Its
-cycle 0 is the next cycle.
+cycle 0 is the next cycle. For a segment that starts ``ready`` the bench writes ``LATENCY`` as soon
+as ``rename_ready`` is high, requires ``STATUS.CURRENT`` = 0 in the next transfer, polls it and
+then waits for ``rename_ready`` in the same way.
 
 Figures
 -------
@@ -98,12 +99,21 @@ upper halfword written low, a W1C without lanes, an illegal size that writes, a 
 report, a write that beats a fabric reset, and registers that take the core reset. Run G6 saw all
 eight fail the bench on the merged RTL at 1.052 ns.
 
+Calendar depths
+---------------
+
+Sign-off runs the bench at the default ``CALENDAR_DEPTH`` of 48. ``make bench-depths`` runs each of
+its runs at depths 64 and 96, on cases that ``model/cases.py --depth N`` writes for that depth and
+on the RTL built at that depth, and fails if any run fails. Where a case depends on the depth, the
+model derives it from the depth: the pessimistic latency classes of ``+test=directed``,
+``+test=backpressure`` and ``+test=full_window`` lie beyond the horizon, and the sweeps of
+``+test=calendar_sweep`` take every calendar row. ``DEPTH`` must read the depth in every run, and
+the register transfers of ``+test=byte_writes`` read it too.
 
 Weaknesses
 ----------
 
-These stand in release 2.0, and no test was added for them, because the bench and its cases are
-held unchanged by the specification from release 2.0 on:
+These stand open:
 
 - Two mutants survive the bench in run S24 (both within the thresholds, 29 of 30 and 19 of 20):
   the read enable of the payload register file ``u_payload_queue.u_sram_2`` held at 1, and
@@ -112,5 +122,9 @@ held unchanged by the specification from release 2.0 on:
   pending, so that the last capture before the acknowledge is the one the original makes. The
   first was not analysed past the payload queue: whether a read in a cycle without a read
   request can reach an engine beat was not traced. Neither was proven equivalent.
+- ``+test=late_fill +saturate_duplicates`` takes ``DUPLICATE_COUNT`` past 65,535 and sees
+  ``STATUS.DUPLICATE`` set again. No run takes ``LATE_COUNT`` there, because 65,541 late fills
+  would take far longer than the bench's time. ``STATUS.LATE`` past 65,535 rests on the same
+  kind of event flag in the status report as ``STATUS.DUPLICATE``, and is not simulated.
 - Sign-off's RTL comparison rests 6 of 47,718 compare points (``start_held`` bits of ready window
   entries 14 and 15) on 20,000 random cycles, not on a proof (run S24).

@@ -248,7 +248,7 @@ def workload(depth, rng):
 # Random mixed streams
 
 def random_stream(rng, name, count, latency=RESET_LATENCY, start="idle", known=(),
-                  fill_share=0.35, late_share=0.08, backlog=False):
+                  fill_share=0.35, late_share=0.08, backlog=False, lateness=(1, 1, 2, 3, 5)):
     stream = Stream(name, latency, start)
     pool = [row(bank, rng.randrange(256)) for bank in range(4) for _ in range(3)]
     written = set(known)
@@ -272,7 +272,7 @@ def random_stream(rng, name, count, latency=RESET_LATENCY, start="idle", known=(
                 target = rng.choice(pool)
                 draw = rng.random()
                 if draw < late_share:
-                    landing = ("late", rng.choice((1, 1, 2, 3, 5)))
+                    landing = ("late", rng.choice(lateness))
                 elif draw < 0.45:
                     landing = ("early", rng.randrange(1, 60))
                 else:
@@ -571,11 +571,20 @@ def check_age_order(stream, result):
     assert all(op.booked > shared_fill.booked for op in result.uops if op.row == by_beat[0].row)
 
 
+def late_beyond_horizon(depth, rng):
+    # Classes 2 and 3 predict landings 12 and 20 cycles beyond the horizon, so their FILLs wait in the window and its
+    # credits hold intake, while most landings come 1 to 4 cycles late and hold the pointer.
+    latency = ((depth + 20) << 24) | ((depth + 12) << 16) | (16 << 8) | 8
+    return random_stream(rng, "late_beyond_horizon", 500, latency=latency, fill_share=0.35, late_share=0.8,
+                         backlog=True, lateness=(1, 2, 3, 4))
+
+
 def full_window(depth, rng):
     streams = [crowded_stream(depth, rng, "crowded_first", 600),
                crowded_stream(depth, rng, "crowded_second", 600)]
     for lower, higher in ((4, 12), (14, 21), (25, 30)):
         streams.append(age_order_after_reuse(depth, rng, lower, higher))
+    streams.append(late_beyond_horizon(depth, rng))
     return streams
 
 
@@ -710,6 +719,24 @@ def check_in_flight(stream, segment, result, rows, depth):
         raise AssertionError(f"{stream.name}: the reset at {cycle} does not fall in mid-traffic")
 
 
+def zero_latency_probe(name, rng):
+    # The bench writes LATENCY as soon as rename_ready is high and sends the first FILL once STATUS.CURRENT reads 1, so
+    # a core that still applies the reset value shows in the FILLs' issue cycles.
+    stream = latency_probe(name, 0, "ready", rng, 30)
+    stream.probe = False
+    return stream
+
+
+def check_zero_latency(stream, segment, result, depth):
+    fill = next(op for op in result.uops if op.is_fill)
+    reset_run = simulate(replace(segment, latency=RESET_LATENCY), depth)
+    reset_fill = next(op for op in reset_run.uops if op.is_fill)
+    print(f"  first FILL issues in cycle {fill.issue_cycle}, or {reset_fill.issue_cycle} "
+          f"with LATENCY {RESET_LATENCY:08x}")
+    if fill.issue_cycle == reset_fill.issue_cycle:
+        raise AssertionError(f"{stream.name}: the first FILL does not tell LATENCY 0 from the reset value")
+
+
 def core_reset(depth, rng):
     latency = 0x2C1C0C0A
     first = random_stream(rng, "before_core_reset", 150, latency=latency, fill_share=0.4)
@@ -719,7 +746,16 @@ def core_reset(depth, rng):
     # Keep this reset long, because the bench writes the next LATENCY while it is on
     second.core_reset = (110, 24)
     third = latency_probe("latency_written_in_reset", 0x3A26140C, "idle", rng, 40)
-    return [first, second, third]
+
+    # Write LATENCY 0 after power-up, and after short core resets with LATENCY at its reset value
+    zero_rng = random.Random(rng.getrandbits(32))
+    streams = [zero_latency_probe("zero_latency_at_power_up", zero_rng)]
+    for length in (1, 4):
+        stream = random_stream(zero_rng, f"core_reset_of_{length}", 60, fill_share=0.4, backlog=True)
+        stream.core_reset = (40, length)
+        streams.append(stream)
+        streams.append(zero_latency_probe(f"zero_latency_after_reset_of_{length}", zero_rng))
+    return streams + [first, second, third]
 
 
 def fabric_reset(depth, rng):
@@ -897,6 +933,8 @@ def main():
     def in_flight(stream, segment, result, rows):
         if stream.core_reset or stream.fabric_reset:
             check_in_flight(stream, segment, result, rows, depth)
+        if stream.start == "ready":
+            check_zero_latency(stream, segment, result, depth)
 
     if wanted("core_reset"):
         finish_file(args.out / "core_reset.txt", core_reset(depth, random.Random(6)), depth,
