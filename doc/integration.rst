@@ -5,8 +5,8 @@ The tile issue prescheduler is delivered as a hard block for core integration, w
 copies of it. This guide gives you what the chip needs beyond the views themselves: the outline
 and pins, the supply and what the block asks of the chip's grid, the clocks, the port budgets,
 reset and scan, and what the timing models leave out. The clock, power, IR and path figures
-come from the layout of release 2.0, which run S24 built from a clean checkout and signed off in
-both grades; they are sign-off's own, copied from S24's reports into runs/release_figures.rst by
+come from the layout of release 2.0, which run S25 built from a clean checkout and signed off in
+both grades; they are sign-off's own, copied from S25's reports into runs/release_figures.rst by
 ``make release-figures``. Other figures come from the layout of release 1.2 where a table names
 one of its runs (S11 to S14), and the sections on the outline, the supply grid and the models'
 method hold for every release since.
@@ -26,23 +26,30 @@ of views serves both grades. For the chip:
 - **Outline, pins and function.** The die is release 1.3's, 223.992 x 149.310 um, and
   ``views/tile_prescheduler.pins.csv`` is the same file, so every pin is on the same edge, layer
   and position. The LEF's pin rectangles at the die edge are release 1.3's; what the abstract
-  shows inside the die follows the new routing. The function, the register map and the cycle
-  behaviour are release 1.3's: the locked bench and cases pass on the RTL and the final netlist.
+  shows inside the die follows the new routing. The register map is release 1.3's.
+- **Function.** Three behaviours at the ports differ from release 1.3's. After a late-fill hold
+  the intake credits count in run cycles, so the beat after a hold is accepted at the same
+  schedule time as without the hold, and one stream always gives the same calendar. Release 1.3
+  could accept that beat one cycle early where a hold met a credit limit. ``STATUS.CURRENT`` reads
+  1 only once the core has applied the value of ``LATENCY``, also for a value of 0 after power-up
+  or a core reset. ``STATUS.LATE`` and ``STATUS.DUPLICATE`` are set by every event, also once
+  their counts have stopped at 65,535. A driver that waits for ``CURRENT`` and clears the sticky
+  bits by W1C needs no change.
 - **Timing models.** The models at SS and FF are written from the 950 MHz functional constraints
   without ``set_driving_cell``, one corner a session. Their arcs are the block's own and do not
   depend on the period, except that an arc's check is read against the grade's clock; ``make
-  model-check`` holds them against the block with each grade's constraints (runs S24 and S24b,
+  model-check`` holds them against the block with each grade's constraints (run S25,
   within 1.0 ps at every port group). The arcs come from a new layout and were not compared with
   release 1.3's models: replace those models, do not patch them.
-- **Power and IR drop at 950 MHz.** Sign-off's workload at TT draws 110.7 mW at 950 MHz, 23.4 mW
-  of it in the logic (0.11 mW of that leakage) and 87.3 mW in the twelve memories as sign-off
-  charges them (run S24, runs/power_split.rst). Release 1.3 drew 103.1 mW at 850 MHz, 20.33 mW in
-  the logic. The static drop at 950 MHz is 1.45% on ``VDD`` and 2.03% on ``VSS`` (see Supply),
+- **Power and IR drop at 950 MHz.** Sign-off's workload at TT draws 110.0 mW at 950 MHz, 22.8 mW
+  of it in the logic (0.12 mW of that leakage) and 87.2 mW in the twelve memories as sign-off
+  charges them (run S25, runs/power_split.rst). Release 1.3 drew 103.1 mW at 850 MHz, 20.33 mW in
+  the logic. The static drop at 950 MHz is 1.45% on ``VDD`` and 2.02% on ``VSS`` (see Supply),
   with the same feed points and placement rule as before.
-- **Cells and clocks.** The layout has 69,980 placed cells (release 1.3: 67,902), 8.8% of them
+- **Cells and clocks.** The layout has 68,563 placed cells (release 1.3: 67,902), 11.0% of them
   SLVT (runs/slvt_report.rst). SLVT cells leak more, so the block's logic leakage at TT rose from
-  0.029 mW (release 1.2, run S14) to 0.110 mW. The ``core_clk`` insertion delay at SS is 349.9 ps,
-  29.3 ps longer than release 1.3's (see Clocks): balance the chip's tree to the new figure.
+  0.029 mW (release 1.2, run S14) to 0.123 mW. The ``core_clk`` insertion delay at SS is 334.8 ps,
+  14.2 ps longer than release 1.3's (see Clocks): balance the chip's tree to the new figure.
 
 The Supply and Clocks tables below give release 2.0's figures. The figures of the Timing models
 section (the correction of S13 and the derate comparison of D1) are release 1.2's and were not
@@ -238,7 +245,7 @@ The block's M8 straps then lie 1.6 um beside the chip straps of their own net (`
 at 7.0 um and ``VSS`` M8 straps at 3.8 um plus multiples of 10.8 um), and the feed current runs
 only that far along the M9 straps.
 
-.. list-table:: Static IR drop at 950 MHz, estimates (run S24)
+.. list-table:: Static IR drop at 950 MHz, estimates (run S25)
    :header-rows: 1
 
    * - rail
@@ -248,7 +255,7 @@ only that far along the M9 straps.
      - 1.45% (10.1 mV)
      - a middle payload memory, ``u_payload_queue.u_sram_2``
    * - ``VSS``
-     - 2.03% (14.2 mV)
+     - 2.02% (14.1 mV)
      - the south payload memory, ``u_payload_queue.u_sram_3``
 
 Release 1.2 dropped 1.35% on ``VDD`` and 1.88% on ``VSS`` at 850 MHz (run S11), and release 1.0
@@ -257,11 +264,11 @@ pitch and the M8 straps beside the feeds took most of the drop out of the memori
 (runs/power_grid.rst), with the same feed points and memory power. Most of what remains on
 ``VSS`` lies along the M9 straps between an M8 strap and its feed.
 
-The drop is an estimate. It rests on the power of a simulated workload at TT at 950 MHz (110.7 mW
-in run S24, 23.4 mW of it in the logic) and on the memory power that sign-off charges: each
+The drop is an estimate. It rests on the power of a simulated workload at TT at 950 MHz (110.0 mW
+in run S25, 22.8 mW of it in the logic) and on the memory power that sign-off charges: each
 memory's Liberty power at the workload's activity (about 2.7 mW for a ``fakeram_256x64`` and
 5.3 mW for a ``fakeregfile_64x64``) plus the specification's figure on top (4 mW and 3 mW),
-87.3 mW for the twelve memories together (runs/power_split.rst). The specification's figures
+87.2 mW for the twelve memories together (runs/power_split.rst). The specification's figures
 alone come to 44 mW, so the memories' share of the drop is taken high.
 
 Clocks
@@ -273,7 +280,7 @@ each other, and only the two handshake crossings join them. The insertion delay 
 clock arrival over each clock's registers, midway between early and late, as sign-off measured it
 at each corner. Balance the chip's trees to it.
 
-.. list-table:: Clock insertion delay (run S24, runs/release_figures.rst)
+.. list-table:: Clock insertion delay (run S25, runs/release_figures.rst)
    :header-rows: 1
 
    * - clock
@@ -281,18 +288,18 @@ at each corner. Balance the chip's trees to it.
      - TT
      - FF
    * - ``core_clk``
-     - 349.9 ps
-     - 257.4 ps
-     - 204.8 ps
+     - 334.8 ps
+     - 245.0 ps
+     - 194.6 ps
    * - ``fabric_clk``
-     - 147.8 ps
-     - 105.9 ps
-     - 83.0 ps
+     - 140.8 ps
+     - 101.5 ps
+     - 80.0 ps
 
-The ``core_clk`` insertion delay at SS is 29.3 ps longer than release 1.2's and 1.3's (320.6 ps,
-run S14), with the same skew over all registers, 77.4 ps at SS against 77.5 ps. The tree is built
-by the same rules as in release 1.3, with 2,807 buffers and inverters against 2,463 (the power
-splits of runs S24 and S14); the longer insertion was not traced further. The insertion delay is
+The ``core_clk`` insertion delay at SS is 14.2 ps longer than release 1.2's and 1.3's (320.6 ps,
+run S14), with a skew over all registers of 69.4 ps at SS against 77.5 ps. The tree is built by
+the same rules as in release 1.3, with 2,432 buffers and inverters against 2,463 (the power
+splits of runs S25 and S14); the longer insertion was not traced further. The insertion delay is
 the same in both grades, since one layout serves both. Runs K6 to K24 (runs/clock_insertion.rst)
 traced release 1.1's longer tree to the input pins' nets held during global placement and to the
 load return's clock lead.
@@ -564,18 +571,18 @@ Open items
 ----------
 
 Release 2.0's layout passed every check of the sign-off command in both configurations in run
-S24 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and every own check of the
-project: all in S24 but the 850 MHz model check, which the Makefile skipped there and which
-passed in run S24b on S24's build. Its release runs are still to be made. For the chip:
+S25 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and every own check of the
+project. Its release runs are still to be made. For the chip:
 
-- The least hold of the block is +10.7 ps at FF, inside the slot calendar's scan chain
-  (runs/release_figures.rst); the least setup at 950 MHz is +21.1 ps at SS, from ``load_tag`` to
-  a landing-buffer clock gate, against the load return's absolute 590 ps budget.
-- The input registers stand up to 43.9 ps ahead of the mean clock arrival at SS, against limits
+- The least hold of the block is +9.8 ps at FF, from the slot calendar into the arrival
+  predictor (runs/release_figures.rst); the least setup at 950 MHz is +25.2 ps at SS, from
+  ``load_tag`` to a landing-buffer clock gate, against the load return's absolute 590 ps budget.
+- The input registers stand up to 47.6 ps ahead of the mean clock arrival at SS, against limits
   of 52.6 ps at 950 MHz and 58.8 ps at 850 MHz, so a change of the tree at the chip must keep
   them there.
-- The ``scan_en`` tree's latency is 1,352 ps at SS (runs/release_figures.rst); sign-off does not
-  time it, because both modes hold it constant.
+- The ``scan_en`` tree's latency is 1,953 ps at SS (runs/release_figures.rst); sign-off does not
+  time it, because both modes hold it constant. Allow for it between a change of ``scan_en`` and
+  the next shift or capture edge.
 
 Earlier releases' items below still hold unless release 2.0 changes them.
 

@@ -10,19 +10,22 @@ Release 2.0
 -----------
 
 Release 2.0 adds a 950 MHz grade (``core_clk`` period 1.052 ns at SS 0.63 V 100 C) in release
-1.3's outline and pins, with release 1.3's function. The byte-lane register writes, an ECO in
-release 1.3, now stand in the sources, and the layout is built anew from them. That one final
-layout is signed off at both grades, 950 MHz and 850 MHz. Its figures are in the README's targets
-table, from run S24 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 7fffb54:
+1.3's outline and pins. The byte-lane register writes, an ECO in release 1.3, now stand in the
+sources, and the layout is built anew from them. That one final layout is signed off at both
+grades, 950 MHz and 850 MHz. Three behaviours at the ports differ from release 1.3's: a late-fill
+hold no longer moves the calendar where it meets an intake credit limit, ``STATUS.CURRENT`` reads
+1 only once the core holds ``LATENCY``, and the sticky bits are set by every event past a count of
+65,535 (doc/integration.rst, Changes in release 2.0). The figures are in the README's targets
+table, from run S25 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of a29109b:
 SIGNOFF PASS in both configurations). How the 950 MHz layout was planned and closed is in
-runs/plan_950.rst. Its release runs, one a configuration with the release bars, are still to be
-made; until then release 2.0 has no release commit.
+runs/plan_950.rst, and the repairs in runs/port_repairs.rst. Its release runs, one a
+configuration with the release bars, are still to be made; until then release 2.0 has no release
+commit.
 
 In release 2.0, ``make ci`` checks the grade files, runs the model's unit tests and the reset
 check, runs the sign-off command with the 950 MHz configuration on the lock, the design, the
 bench, coverage, mutants and the planted faults, and places the design at 950 MHz for the early
-run and the equivalence proof (run CI17, 972 s, and CI16, 863 s beside a sign-off run, on this machine; CI15, 514 s, on
-the earlier one).
+run and the equivalence proof (run CI18, 6.8 minutes beside a sign-off run).
 
 Release 1.3
 -----------

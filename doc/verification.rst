@@ -115,16 +115,13 @@ Weaknesses
 
 These stand open:
 
-- Two mutants survive the bench in run S24 (both within the thresholds, 29 of 30 and 19 of 20):
-  the read enable of the payload register file ``u_payload_queue.u_sram_2`` held at 1, and
-  ``request_seen`` held at 1 in the status crossing's ``capture`` term. A reading of the status
-  crossing's RTL suggests that the second only recaptures the core status while no request is
-  pending, so that the last capture before the acknowledge is the one the original makes. The
-  first was not analysed past the payload queue: whether a read in a cycle without a read
-  request can reach an engine beat was not traced. Neither was proven equivalent.
+- One mutant survives the bench in run S25 (29 of 30 caught, and 20 of 20 in control logic): the
+  read enable of the payload register file ``u_payload_queue.u_sram_2`` held at 1. It was not
+  analysed past the payload queue: whether a read in a cycle without a read request can reach an
+  engine beat was not traced, and it was not proven equivalent.
 - ``+test=late_fill +saturate_duplicates`` takes ``DUPLICATE_COUNT`` past 65,535 and sees
   ``STATUS.DUPLICATE`` set again. No run takes ``LATE_COUNT`` there, because 65,541 late fills
   would take far longer than the bench's time. ``STATUS.LATE`` past 65,535 rests on the same
   kind of event flag in the status report as ``STATUS.DUPLICATE``, and is not simulated.
-- Sign-off's RTL comparison rests 6 of 47,718 compare points (``start_held`` bits of ready window
-  entries 14 and 15) on 20,000 random cycles, not on a proof (run S24).
+- Sign-off's RTL comparison rests 2 of 47,748 compare points (``start_held`` bits of ready window
+  entries 3 and 23) on 20,000 random cycles, not on a proof (run S25).

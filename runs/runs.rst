@@ -23,7 +23,10 @@ ECO's configuration, S19 of both configurations and S20 its release run. G1 to G
 950 MHz grade (runs/plan_950.rst), where slack is the flow's own at the repair stage unless the row
 says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. S23 and S24 are
 whole sign-off runs of release 2.0's configurations, S24b a model check on S24's build, and CI16
-and CI17 runs of the CI script.
+and CI17 runs of the CI script. B1 and B2 ran the bench before and after the repairs at the ports,
+D1 and D2 built their layout, S25a and S25b ran sign-off checks alone on D2's build, S25 is the
+whole sign-off run of both configurations and CI18 a run of the CI script (runs/port_repairs.rst).
+BD1, BD2 and W1 ran the restored checks (runs/checks_restored.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1571,6 +1574,127 @@ Records
      - -
      - -
      - -
+   * - B1
+     - 323e22c with the new bench
+     - 48
+     - the bench of a29109b on the RTL before the repairs, 950 MHz configuration: 13 of 16 items, full_window, core_reset and late_fill +saturate_duplicates failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - B2
+     - a29109b
+     - 48
+     - the same bench on the repaired RTL: 16 of 16 items; coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - D1
+     - a24c4ac
+     - 48
+     - the layout from synthesis; the repair stage refused its result (setup 22.2 ps before, 3.5 ps after its hold repair)
+     - +22.2 (routed)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - -
+     - -
+   * - D2
+     - 135df25
+     - 48
+     - the repair stage keeps the setup margin in hold repair: 89 cells added, 145 resized; final DEF SHA-256 fda00871c5b734f0
+     - +22.2
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 31,850
+     - 68,563
+   * - S25a
+     - 135df25, D2's build
+     - 48
+     - sign-off's slack, corners, parasitics, electrical, power, ir, placement, routing, antenna, grid and macros alone, 950 MHz: passed, power 109.97 mW
+     - +25.2 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - -
+     - -
+     - -
+     - -
+   * - S25b
+     - 135df25, D2's build
+     - 48
+     - sign-off's size, equiv, rtl, structure, crossings, frozen, drc, lvs, rebuilt and levels alone, 950 MHz: passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - BD1
+     - a29109b
+     - 48
+     - make bench-depths: 24 of 24 runs passed at depths 64 and 96 in 31 s, 2.000 slotted per cycle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - BD2
+     - a29109b
+     - 48
+     - the cases of depth 64 on the RTL at depth 96: failed in four runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - W1
+     - 6ff8d64, D2's build
+     - 48
+     - the withdrawn-memory and layout checks on the layout (passed) and on copies with a renamed, a 256x128 or an unexpected memory (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S25
+     - a29109b
+     - 48
+     - make signoff SIGNOFF_ARGS=--record from a clean checkout: the layout rebuilt (final DEF SHA-256 fda00871c5b734f0), SIGNOFF PASS at 950 MHz (30 passed, faults 8 of 8) and at 850 MHz (30 passed, setup +137.1 ps); every own check passed; logic power 22.78 mW at 950 MHz, SLVT 11.0%, IR 2.02%
+     - +25.2 (sign-off, 950 MHz)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,563
+   * - CI18
+     - a29109b
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, beside S25: passed in 6.8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. toctree::
    :maxdepth: 1
@@ -1597,3 +1721,5 @@ Records
    eco_byte_writes
    plan_950
    slvt_report
+   port_repairs
+   checks_restored
