@@ -572,7 +572,8 @@ Open items
 
 Release 2.0's layout passed every check of the sign-off command in both configurations in run
 S25 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and every own check of the
-project. Its release runs are still to be made. For the chip:
+project. Its release runs S26 (950 MHz) and S27 (850 MHz) passed with the release bars. For the
+chip:
 
 - The least hold of the block is +9.8 ps at FF, from the slot calendar into the arrival
   predictor (runs/release_figures.rst); the least setup at 950 MHz is +25.2 ps at SS, from

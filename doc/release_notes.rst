@@ -18,9 +18,9 @@ hold no longer moves the calendar where it meets an intake credit limit, ``STATU
 65,535 (doc/integration.rst, Changes in release 2.0). The figures are in the README's targets
 table, from run S25 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of a29109b:
 SIGNOFF PASS in both configurations). How the 950 MHz layout was planned and closed is in
-runs/plan_950.rst, and the repairs in runs/port_repairs.rst. Its release runs, one a
-configuration with the release bars, are still to be made; until then release 2.0 has no release
-commit.
+runs/plan_950.rst, and the repairs in runs/port_repairs.rst. Release 2.0 is commit 239fb67. Its
+release runs, ``signoff run CONFIG --release`` on S25's layout with each configuration in its own
+folder, are S26 at 950 MHz and S27 at 850 MHz, and both ended SIGNOFF PASS.
 
 In release 2.0, ``make ci`` checks the grade files, runs the model's unit tests and the reset
 check, runs the sign-off command with the 950 MHz configuration on the lock, the design, the

@@ -134,3 +134,18 @@ caught by ``+test=late_fill +saturate_duplicates``, which compares the counts re
 burst. The SLVT share rose, and the ``scan_en`` tree's latency grew by 601 ps; neither was traced.
 Run CI18 (``.ci/run`` from a fresh clone of a29109b with an empty environment and HOME, beside S25)
 passed in 6.8 minutes.
+
+Release runs
+------------
+
+Release 2.0 is commit 239fb67, which changes only documents and records after a29109b. Its
+release runs were made from a clean checkout of 239fb67 on S25's build, one configuration at a
+time, each in its own folder with the lock compared::
+
+    signoff run signoff/tile_prescheduler_950.toml --release -j 8 -D flow=build/flow --out build/signoff/release_950
+    signoff run signoff/tile_prescheduler.toml --release -j 8 -D flow=build/flow --out build/signoff/release_850
+
+Run S26 (950 MHz) ended ``SIGNOFF PASS tile_prescheduler_950: 31 passed; not applicable: frozen,
+antenna, levels`` in 49 minutes, with ``record`` 18 of 18 against the figures that S25 wrote.
+Run S27 (850 MHz) ended ``SIGNOFF PASS tile_prescheduler: 31 passed; not applicable: frozen,
+antenna, levels`` in 52 minutes, with ``record`` 18 of 18.

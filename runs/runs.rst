@@ -25,7 +25,8 @@ says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. 
 whole sign-off runs of release 2.0's configurations, S24b a model check on S24's build, and CI16
 and CI17 runs of the CI script. B1 and B2 ran the bench before and after the repairs at the ports,
 D1 and D2 built their layout, S25a and S25b ran sign-off checks alone on D2's build, S25 is the
-whole sign-off run of both configurations and CI18 a run of the CI script (runs/port_repairs.rst).
+whole sign-off run of both configurations, S26 and S27 release 2.0's release runs, and CI18 a run
+of the CI script (runs/port_repairs.rst).
 BD1, BD2 and W1 ran the restored checks (runs/checks_restored.rst).
 
 .. list-table::
@@ -1695,6 +1696,28 @@ Records
      - -
      - -
      - -
+   * - S26
+     - 239fb67, S25's build
+     - 48
+     - signoff run signoff/tile_prescheduler_950.toml --release in its own folder, clean checkout: SIGNOFF PASS, 31 passed (record 18 of 18), lock compared, 49 min
+     - +25.2 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,563
+   * - S27
+     - 239fb67, S25's build
+     - 48
+     - signoff run signoff/tile_prescheduler.toml --release in its own folder, clean checkout: SIGNOFF PASS, 31 passed, lock compared, 52 min
+     - +137.1 (sign-off, 850 MHz)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 outside the stock rules
+     - 31,850
+     - 68,563
 
 .. toctree::
    :maxdepth: 1
