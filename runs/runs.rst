@@ -25,8 +25,8 @@ says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. 
 whole sign-off runs of release 2.0's configurations, S24b a model check on S24's build, and CI16
 and CI17 runs of the CI script. B1 and B2 ran the bench before and after the repairs at the ports,
 D1 and D2 built their layout, S25a and S25b ran sign-off checks alone on D2's build, S25 is the
-whole sign-off run of both configurations, S26 and S27 release 2.0's release runs, and CI18 a run
-of the CI script (runs/port_repairs.rst).
+whole sign-off run of both configurations, S26 and S27 release 2.0's release runs, and CI18 and CI19
+runs of the CI script (runs/port_repairs.rst).
 BD1, BD2 and W1 ran the restored checks (runs/checks_restored.rst).
 
 .. list-table::
@@ -1718,6 +1718,17 @@ Records
      - 0 outside the stock rules
      - 31,850
      - 68,563
+   * - CI19
+     - ed3d53d
+     - 48
+     - .ci/run on a fresh clone with an empty environment and HOME, alone on the machine: passed in 7.8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. toctree::
    :maxdepth: 1
