@@ -48,6 +48,21 @@ and the segments that write a ``LATENCY`` of 0 after core resets of 1 and 4 cycl
 3.8 s at RTL, and all twelve runs about 7 s together. ``LATE_COUNT`` is not taken to its limit,
 because 65,541 late fills would take far longer (doc/verification.rst, Weaknesses).
 
+Run B3 ran ``+test=late_fill +saturate_duplicates`` on the synthesized netlist of a24c4ac with
+sign-off's gate-level check, in a scratch copy that listed it and ``+test=fabric_reset`` alone: it
+passed from all four starts in about 15 s each.
+
+Specification bounds
+--------------------
+
+Run X1 simulated the two crossings alone, with a synchronizer model that resolves at random near
+the edge, 16 runs of 4,000 trials at core periods of 1.176 and 1.052 ns against a fabric period of
+2.0 ns. A write to ``LATENCY`` made its snapshot pending within 25.9 ns at most, and a change of a
+count reached the fabric registers within 29.0 ns. The specification gives the bounds derived
+from the handshakes, 28 ns and 34 ns. The same run simulated the whole block in directed cases of
+the core and fabric resets, ``CURRENT`` after a reset and the cycles from an applied snapshot to
+``rename_ready``, and each behaved as the specification now states it.
+
 Layout
 ------
 
@@ -130,8 +145,8 @@ and every own check passed, in 1 hour 44 minutes.
      - 29 of 30, 20 of 20
 
 The status crossing's mutant that survived S24 (``request_seen`` held at 1 in the capture term) is
-caught by ``+test=late_fill +saturate_duplicates``, which compares the counts read after a long
-burst. The SLVT share rose, and the ``scan_en`` tree's latency grew by 601 ps; neither was traced.
+caught by ``+test=late_fill +saturate_duplicates``; which of its checks fails on it was not read.
+The SLVT share rose, and the ``scan_en`` tree's latency grew by 601 ps; neither was traced.
 Run CI18 (``.ci/run`` from a fresh clone of a29109b with an empty environment and HOME, beside S25)
 passed in 6.8 minutes.
 

@@ -23,11 +23,11 @@ ECO's configuration, S19 of both configurations and S20 its release run. G1 to G
 950 MHz grade (runs/plan_950.rst), where slack is the flow's own at the repair stage unless the row
 says sign-off; the message of commit 7fffb54 calls G4, G5 and G7 P4, P5 and P7. S23 and S24 are
 whole sign-off runs of release 2.0's configurations, S24b a model check on S24's build, and CI16
-and CI17 runs of the CI script. B1 and B2 ran the bench before and after the repairs at the ports,
-D1 and D2 built their layout, S25a and S25b ran sign-off checks alone on D2's build, S25 is the
-whole sign-off run of both configurations, S26 and S27 release 2.0's release runs, and CI18 and CI19
-runs of the CI script (runs/port_repairs.rst).
-BD1, BD2 and W1 ran the restored checks (runs/checks_restored.rst).
+and CI17 runs of the CI script. B1 to B3 ran the bench before and after the repairs at the ports,
+X1 the crossings, D1 and D2 built their layout, S25a and S25b ran sign-off checks alone on D2's
+build and O1 the own checks on it. S25 is the whole sign-off run of both configurations, S26 and
+S27 are release 2.0's release runs, and CI18 and CI19 runs of the CI script
+(runs/port_repairs.rst). BD1, BD2 and W1 ran the restored checks (runs/checks_restored.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1722,6 +1722,39 @@ Records
      - ed3d53d
      - 48
      - .ci/run on a fresh clone with an empty environment and HOME, alone on the machine: passed in 7.8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - B3
+     - a24c4ac
+     - 48
+     - sign-off's gatesim alone on the synthesized netlist, in a scratch copy with the saturation run and fabric_reset: passed from four starts, about 15 s a run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - X1
+     - a24c4ac
+     - 48
+     - simulation of the two crossings (16 runs of 4,000 trials, both core periods) and directed cases of the whole block: LATENCY write to pending at most 25.9 ns, count to the fabric at most 29.0 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - O1
+     - 135df25, D2's build
+     - 48
+     - the own checks of make signoff on D2's build: reset checks, scan shift, model check, abstract trial and layout check passed; the withdrawn-memory call lacked its views and failed
      - -
      - -
      - -
